@@ -1,0 +1,9 @@
+// Inverter cell model for the project's own simulations
+module INVx1_ASAP7_75t_R (
+    input  wire A,
+    output wire Y
+);
+
+    assign Y = ~A;
+
+endmodule
