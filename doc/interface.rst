@@ -190,7 +190,7 @@ ready is low, the sender holds every payload bit.
    * - 3
      - ``REFUSED``
      - The engine is not armed, or an integrity error is set. No state is
-       touched.
+       touched. This takes precedence over ``RANGE``.
 
 Every accepted request gets exactly one response. Responses leave in any order
 and are matched by ID. The controller keeps IDs of outstanding requests
@@ -427,8 +427,10 @@ Registers
      - RO
      - 0
      - Bit 0 ``ARMED``, bit 1 ``INTEGRITY`` (integrity error), bit 2
-       ``KEY_LOADED`` (all four key words written since the last core reset),
-       bit 3 ``BUSY`` (requests in flight)
+       ``KEY_LOADED`` (all four key words written since the last reset),
+       bit 3 ``BUSY`` (requests in flight). ``KEY_LOADED`` is cleared by a core
+       reset and by a register reset, since both leave the key registers
+       without the key that software wrote.
    * - 0x010 to 0x01C
      - ``KEY0`` to ``KEY3``
      - WO

@@ -95,7 +95,8 @@ Answer port (``mie_version`` to the slices and the top)
    * - ``ver_version``
      - out
      - 64
-     - The version
+     - The version on a hit or a fill answer. Zero on a miss. For an advance
+       that hits, the version before the increment.
    * - ``ver_fail``
      - out
      - 1
@@ -159,7 +160,9 @@ A slice starts with 12 credits after reset (the top's count). One credit covers
 a sector from the deal until its result has left the slice: its entry, its
 in-flight SRAM words and its place in the result queue. A sector's deal
 reaches the slice at least two cycles before the lookup answer with its ticket.
-The top keeps tickets of sectors in flight in a slice distinct.
+The answer bus carries the answers of every slice and of advances, so the top
+keeps the ticket of every lookup in flight distinct from the tickets of all
+sectors that still wait for their answer, in any slice.
 
 Result port (slice to top)
 --------------------------
@@ -191,6 +194,10 @@ Result port (slice to top)
      - out
      - 64
      - Tag for a write with status 0, else zero
+   * - ``res_read``
+     - out
+     - 1
+     - 1 for a read check, 0 for a write (for the top's counters)
 
 Because the result queue has a place for every credit, a stalled ``res_ready``
 never stops a ring.
