@@ -1,0 +1,83 @@
+{
+  "top": "mie_slice",
+  "files": [
+    "rtl/common/mie_ascon_round.v",
+    "rtl/common/mie_clock_gate.v",
+    "rtl/common/mie_sram_64x256.v",
+    "rtl/slice/mie_slice.v",
+    "rtl/slice/mie_slice_finish.v",
+    "rtl/slice/mie_slice_ring.v",
+    "rtl/slice/mie_slice_round_unit.v",
+    "rtl/slice/mie_slice_store.v",
+    "rtl/slice/mie_slice_table.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mie_tb",
+    "files": [
+      "rtl/common/mie_clock_mux.v",
+      "rtl/common/mie_sram_256x128.v",
+      "rtl/common/mie_sync.v",
+      "rtl/version/mie_version.v",
+      "rtl/version/mie_version_replacement.v",
+      "rtl/version/mie_version_spill_queue.v",
+      "rtl/version/mie_version_store.v",
+      "rtl/version/mie_version_walker.v",
+      "rtl/top/mie_top.v",
+      "rtl/top/mie_top_clocks.v",
+      "rtl/top/mie_top_control.v",
+      "rtl/top/mie_top_dealer.v",
+      "rtl/top/mie_top_intake.v",
+      "rtl/top/mie_top_merge.v",
+      "rtl/top/mie_top_regs.v",
+      "rtl/top/mie_top_table_port.v",
+      "rtl/top/mie_top_xbar_stage.v",
+      "tb/mie_tb_pkg.sv",
+      "tb/mie_axi_master.sv",
+      "tb/mie_mc_agent.sv",
+      "tb/mie_table_memory.sv",
+      "tb/mie_xbar_checker.sv",
+      "tb/mie_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mie_model.py",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mie_slice/config.mk",
+    "sdc": [
+      "constraints/mie_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,43 @@
+include = "signoff/mie_slice.limits.toml"
+design = "designs/mie_slice.json"
+
+[files]
+synth = "build/mie_slice/synth/mie_slice.v"
+def = "build/mie_slice/final/mie_slice.def"
+gds = "build/mie_slice/final/mie_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mie_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mie_slice.shift.sdc"]
+
+# port budgets, derived in Constraints (Partition ports)
+[[timing.port]]
+name = "key*"
+input_pct = [0, 30]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_*"
+input_pct = [0, 30]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and the chain are put in after the floorplan, and functional mode holds scan_en low"
