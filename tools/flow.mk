@@ -1,0 +1,151 @@
+# Physical flow of each level: OpenROAD-flow-scripts with laypnr as its engine
+
+FLOW_LEVELS     := mie_slice mie_version mie_top
+FLOW_PARTITIONS := mie_slice mie_version
+FLOW_HOME       ?= /opt/orfs/flow
+FLOW_THREADS    ?= 8
+LAYPNR          ?= $(shell command -v laypnr)
+PYTHON          ?= python3
+FLOW_ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD_ROOT ?= $(FLOW_ROOT)/build
+FLOW_SDC_DIR    ?= $(FLOW_ROOT)/constraints
+FLOW_BUILD       = $(FLOW_BUILD_ROOT)/$1
+FLOW_RESULTS     = $(FLOW_BUILD_ROOT)/$1/results/asap7/$1/base
+FLOW_STAMPS      = $(FLOW_BUILD_ROOT)/$1/stamps
+
+# DFFHQx4 has no scan twin, and the platform config overwrites this list
+# unless it is given on make's command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The stock Makefile decides by file dates; every call here goes to its do-
+# targets, and the stamps below decide by content instead.
+FLOW_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$1/config.mk WORK_HOME=$(call FLOW_BUILD,$1) MIE_BUILD=$(FLOW_BUILD_ROOT) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# inputs of each stage, besides the stamp of the stage before
+FLOW_NETLIST         = $(FLOW_BUILD_ROOT)/$1/synth/$1.v
+FLOW_SDC             = $(FLOW_SDC_DIR)/$1.func.sdc
+FLOW_VIEW_LEFS       = $(if $(filter mie_top,$1),$(foreach part,$(FLOW_PARTITIONS),--lef $(call FLOW_RESULTS,$(part))/$(part).lef))
+FLOW_ABSTRACTS       = $(if $(filter mie_top,$1),$(foreach part,$(FLOW_PARTITIONS),$(call FLOW_STAMPS,$(part))/abstract))
+FLOW_IMPORT_INPUTS   = $(call FLOW_NETLIST,$1) $(call FLOW_SDC,$1) $(FLOW_ROOT)/flow/$1/config.mk $(call FLOW_ABSTRACTS,$1)
+FLOW_FLOOR_INPUTS    = $(call FLOW_STAMPS,$1)/import $(FLOW_ROOT)/flow/$1/config.mk $(FLOW_ROOT)/flow/$1/plan.tcl \
+                       $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_swap.tcl macros.tcl pdn.tcl)
+FLOW_PLACE_INPUTS    = $(call FLOW_STAMPS,$1)/floorplan $(addprefix $(FLOW_ROOT)/flow/scripts/,pins.tcl scan_stitch.tcl)
+FLOW_CHECK_INPUTS    = $(call FLOW_STAMPS,$1)/place $(FLOW_ROOT)/flow/scripts/check_place.tcl \
+                       $(FLOW_ROOT)/scripts/check_floorplan.py
+FLOW_ABSTRACT_INPUTS = $(call FLOW_STAMPS,$1)/place
+
+# Run $3 unless the stamp $1 already holds the hash of the files $2.
+define flow_if_changed
+	@mkdir -p $(dir $1)
+	@cat $2 > /dev/null || { echo "flow: missing input of $(notdir $1)"; exit 1; }
+	@hash=$$(cat $2 | sha256sum | cut -d' ' -f1); \
+	if [ -f $1 ] && [ "$$(cat $1)" = "$$hash" ]; then \
+	  echo "flow: $* $(notdir $1) is up to date"; \
+	else \
+	  rm -f $1 && ( $3 ) && echo $$hash > $1; \
+	fi
+endef
+
+# write a stage's database as DEF as well, for openroad and the checks
+FLOW_WRITE_DEF = $(call FLOW_ORFS,$1) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_$2 \
+  ODB_FILE=$(call FLOW_RESULTS,$1)/$2.odb DEF_FILE=$(call FLOW_RESULTS,$1)/$2.def > /dev/null
+
+.PHONY: FORCE
+FORCE:
+
+# The SDC sources its neighbours relative to itself, so the flow's copy only
+# sources it where it stands.
+$(FLOW_BUILD_ROOT)/%/stamps/import: FORCE
+	$(call flow_if_changed,$@,$(call FLOW_IMPORT_INPUTS,$*), \
+	  mkdir -p $(call FLOW_RESULTS,$*) $(call FLOW_BUILD,$*)/logs && \
+	  cp $(call FLOW_NETLIST,$*) $(call FLOW_RESULTS,$*)/1_2_yosys.v && \
+	  echo "source $(call FLOW_SDC,$*)" > $(call FLOW_RESULTS,$*)/1_2_yosys.sdc && \
+	  $(call FLOW_ORFS,$*) do-1_synth)
+
+$(FLOW_BUILD_ROOT)/%/stamps/floorplan: $(FLOW_BUILD_ROOT)/%/stamps/import FORCE
+	$(call flow_if_changed,$@,$(call FLOW_FLOOR_INPUTS,$*), \
+	  $(call FLOW_ORFS,$*) do-floorplan && \
+	  $(call FLOW_WRITE_DEF,$*,2_floorplan))
+
+# Placement ends with the timing repair after legal placement, whose result
+# stands in for 3_place.odb so that the clock tree starts from it.
+$(FLOW_BUILD_ROOT)/%/stamps/place: $(FLOW_BUILD_ROOT)/%/stamps/floorplan FORCE
+	$(call flow_if_changed,$@,$(call FLOW_PLACE_INPUTS,$*), \
+	  $(call FLOW_ORFS,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing && \
+	  cp $(call FLOW_RESULTS,$*)/3_6_place_repair_timing.odb $(call FLOW_RESULTS,$*)/3_place.odb && \
+	  $(call FLOW_WRITE_DEF,$*,3_3_place_gp) && \
+	  $(call FLOW_WRITE_DEF,$*,3_place))
+
+# Placement checks: constraints, macros, supplies and timing in laypnr, then
+# the floorplan and scan targets on the DEF. An SDC line that matches nothing
+# only warns in the tool, so its messages are searched for here.
+FLOW_CHECK_LOG = $(call FLOW_BUILD,$1)/logs/asap7/$1/base/3_check.log
+
+$(FLOW_BUILD_ROOT)/%/stamps/check: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
+	$(call flow_if_changed,$@,$(call FLOW_CHECK_INPUTS,$*), \
+	  rm -f $(call FLOW_BUILD,$*)/place_checks.rpt; \
+	  $(call FLOW_ORFS,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_check \
+	    REPORT_FILE=$(call FLOW_BUILD,$*)/place_checks.rpt > /dev/null; \
+	  status=$$?; cat $(call FLOW_BUILD,$*)/place_checks.rpt; \
+	  if grep -E "STA-[0-9]+.*(not found|does nothing)" $(call FLOW_CHECK_LOG,$*); then \
+	    echo "FAIL: a constraint of $* matches nothing"; status=1; fi; \
+	  $(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level $* --root $(FLOW_ROOT) $(call FLOW_VIEW_LEFS,$*) \
+	    --def $(call FLOW_RESULTS,$*)/3_place.def --netlist $(call FLOW_NETLIST,$*) && \
+	  [ $$status -eq 0 ])
+
+$(FLOW_BUILD_ROOT)/%/stamps/image: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
+	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/place $(FLOW_ROOT)/flow/scripts/place_image.py, \
+	  $(PYTHON) $(FLOW_ROOT)/flow/scripts/place_image.py --level $* $(call FLOW_VIEW_LEFS,$*) \
+	    --def $(call FLOW_RESULTS,$*)/3_place.def $(call FLOW_BUILD,$*)/$*_place.png)
+
+# A global route of the placement, kept apart from the stages: congestion and
+# slack on routed wires, before the clock tree.
+$(FLOW_BUILD_ROOT)/%/stamps/groute: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
+	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/place $(FLOW_ROOT)/flow/scripts/global_route_trial.tcl, \
+	  $(call FLOW_ORFS,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/global_route_trial.tcl \
+	    RUN_LOG_NAME_STEM=3_trial_groute > /dev/null && \
+	  grep -A12 "GRT-0096" $(call FLOW_BUILD,$*)/logs/asap7/$*/base/3_trial_groute.log && \
+	  grep -E "GRT-9011|routed estimate" $(call FLOW_BUILD,$*)/logs/asap7/$*/base/3_trial_groute.log)
+
+# Partition views for the top: LEF, and Liberty written one corner a session,
+# since with both corners loaded the fast view takes the slow clock-to-output.
+# The views come from an SDC without set_driving_cell, which would otherwise
+# count the driver of the clock port into every arc.
+$(FLOW_BUILD_ROOT)/%/stamps/abstract: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
+	$(call flow_if_changed,$@,$(call FLOW_ABSTRACT_INPUTS,$*), \
+	  cp $(call FLOW_RESULTS,$*)/3_place.odb $(call FLOW_RESULTS,$*)/3_abstract.odb && \
+	  grep -v '^set_driving_cell' $(call FLOW_RESULTS,$*)/3_place.sdc > $(call FLOW_RESULTS,$*)/3_abstract.sdc && \
+	  $(call FLOW_ORFS,$*) ABSTRACT_SOURCE=3_abstract CORNERS=slow do-generate_abstract > /dev/null && \
+	  $(call FLOW_ORFS,$*) ABSTRACT_SOURCE=3_abstract CORNERS=fast do-generate_abstract > /dev/null && \
+	  ls -l $(call FLOW_RESULTS,$*)/$*.lef $(call FLOW_RESULTS,$*)/$*_slow.lib $(call FLOW_RESULTS,$*)/$*_fast.lib)
+
+# The top reads the partitions' views.
+$(call FLOW_STAMPS,mie_top)/import: $(foreach part,$(FLOW_PARTITIONS),$(call FLOW_STAMPS,$(part))/abstract)
+
+# stage targets per level: make place-mie_slice and so on
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,import floorplan place check image abstract groute, \
+  $(eval .PHONY: $(stage)-$(level)) \
+  $(eval $(stage)-$(level): $(call FLOW_STAMPS,$(level))/$(stage))))
+
+.PHONY: flow-ci clean-flow
+flow-ci: check-mie_slice test-floorplan-check
+
+clean-flow:
+	rm -rf $(foreach level,$(FLOW_LEVELS),$(call FLOW_BUILD,$(level))/results $(call FLOW_BUILD,$(level))/logs \
+	  $(call FLOW_BUILD,$(level))/objects $(call FLOW_BUILD,$(level))/reports $(call FLOW_STAMPS,$(level)))
+
+# The floorplan check must reject a slice DEF with the SRAM turned and a
+# data pin on the wrong edge.
+.PHONY: test-floorplan-check
+test-floorplan-check: $(call FLOW_STAMPS,mie_slice)/place
+	$(PYTHON) $(FLOW_ROOT)/tests/cases/floorplan_faults/make_case.py \
+	  --def $(call FLOW_RESULTS,mie_slice)/3_place.def --netlist $(call FLOW_NETLIST,mie_slice) \
+	  --output $(FLOW_BUILD_ROOT)/tests/floorplan_faults
+
+# The placement check must reject an SDC line that names nothing.
+.PHONY: test-place-check
+test-place-check:
+	sh $(FLOW_ROOT)/tests/cases/sdc_matches_nothing/make_case.sh $(FLOW_ROOT) $(FLOW_BUILD_ROOT)/tests/sdc_matches_nothing
