@@ -1,0 +1,20 @@
+# Sassafras-MIE build: synthesis, physical flow, model and testbench
+
+.DEFAULT_GOAL := help
+
+-include tools/synth.mk
+-include tools/flow.mk
+-include murphi/model.mk
+-include tb/bench.mk
+
+.PHONY: help
+help:
+	@echo "Physical flow, for LEVEL in mie_slice, mie_version, mie_top:"
+	@echo "  make floorplan-LEVEL      floorplan, macros, scan flops and power grid"
+	@echo "  make place-LEVEL          placement, scan chains and timing repair"
+	@echo "  make check-LEVEL          placement checks, slack per clock and floorplan targets"
+	@echo "  make groute-LEVEL         trial global route of the placement"
+	@echo "  make image-LEVEL          picture of the placement"
+	@echo "  make abstract-LEVEL       LEF and Liberty views of a partition for the top"
+	@echo "  make flow-ci              the slice through its checks, and the floorplan check on a faulty DEF"
+	@echo "  make test-place-check     the placement check on an SDC line that names nothing"

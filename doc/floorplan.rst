@@ -1,0 +1,354 @@
+Floorplan
+=========
+
+The engine is laid out as three levels. The slice (``mie_slice``) and the
+version partition (``mie_version``) are hardened once each, and the top
+(``mie_top``) places four copies of the slice and one version partition as
+blocks in a single column, with its own logic in a spine along the east edge,
+a register strip along the west edge and the channels between the blocks.
+
+.. figure:: images/mie_top_place.png
+   :width: 40%
+
+   Placement of the top. Colours mark the intake, dealer, merge, table port
+   and control in the spine, the registers in the west strip and the two
+   crossbar stages in the channels beside the version partition.
+
+Sizing
+------
+
+Utilization is the standard-cell area plus the macro area over the core area,
+taken from the synthesized netlist before placement. Every plain flop is
+counted at the size of its scan twin, because the flow swaps all of them
+after the floorplan. To this we add room for hold buffers on the SRAM inputs.
+The fakeram inputs need about 50 ps of hold at every corner, which is about
+five ``BUFx2`` cells (0.073 um\ :sup:`2` each) per input. The core is then
+sized for the target utilization.
+
+.. list-table:: Partition sizes from the synthesized netlists
+   :header-rows: 1
+
+   * - Item
+     - ``mie_slice``
+     - ``mie_version``
+   * - Flops (all scan flops)
+     - 6,456
+     - 4,579
+   * - Cell area, um\ :sup:`2`
+     - 4,292
+     - 3,552
+   * - SRAM inputs, hold allowance in um\ :sup:`2`
+     - 264, 97
+     - 6 x 138, 304
+   * - SRAM area, um\ :sup:`2`
+     - 1,556 (one 64x256)
+     - 8,427 (six 256x128)
+   * - Target utilization
+     - 54%
+     - 52%
+   * - Core, um
+     - 170.64 x 64.26
+     - 170.64 x 139.05
+   * - Die, um
+     - 172.80 x 66.42
+     - 172.80 x 141.21
+   * - Utilization
+     - 54.2%
+     - 51.8%
+
+Both partitions have the same width so that they stack in one column. The
+width follows from the shape of the die. The column holds a core area of
+4 x 10,965 + 23,727 = 67,587 um\ :sup:`2`. Around it the die adds about
+50 um of width (strip, spine and margins) and about 54 um of height
+(partition margins, four channels and two edge bands). A die exactly twice
+as tall as it is wide would need a partition core width near 173 um. We take
+170.64 um (3,160 sites), so that with a 1.08 um margin between core and die
+every partition die is 172.8 um wide. That is a multiple of 1.728 um, the
+common pitch of the placement site and the M3, M5 and M7 tracks, and the die
+comes out 2.04 to 1. Rows are 0.27 um high, so core heights are whole rows.
+
+Plan figures from before synthesis were 158 x 56 um for a slice and
+158 x 140 um for the version partition. The slice came out larger because it
+holds 6,456 flops, so its height grew to 66.42 um and all widths to 172.8 um.
+
+Top
+---
+
+The die is 220.32 x 450.36 um, 2.04 to 1, with its long edges east and west
+and a 1.08 um margin to the core. From west to east it holds the register
+strip, the partition column and the spine.
+
+.. list-table:: Top floorplan, x from the die's west edge and y from its south edge
+   :header-rows: 1
+
+   * - Region
+     - x, um
+     - y, um
+     - Contents
+   * - Register strip
+     - 1.08 to 10.37
+     - full height
+     - AXI4-Lite logic, divider, key registers
+   * - ``u_slice0``
+     - 10.37 to 183.17
+     - 4.32 to 70.74
+     -
+   * - Channel 0
+     -
+     - 70.74 to 77.76 (7.02)
+     - repair buffers
+   * - ``u_slice1``
+     -
+     - 77.76 to 144.18
+     -
+   * - Channel 1
+     -
+     - 144.18 to 155.52 (11.34)
+     - ``u_xbar_stage1``
+   * - ``u_version``
+     -
+     - 155.52 to 296.73
+     -
+   * - Channel 2
+     -
+     - 296.73 to 306.72 (9.99)
+     - ``u_xbar_stage2``
+   * - ``u_slice2``
+     -
+     - 306.72 to 373.14
+     -
+   * - Channel 3
+     -
+     - 373.14 to 380.16 (7.02)
+     - repair buffers
+   * - ``u_slice3``
+     -
+     - 380.16 to 446.58
+     -
+   * - Spine
+     - 183.17 to 219.24 (36.07)
+     - full height
+     - port registers, intake, dealer, merge, table port, control
+
+Every partition origin lies on a 4.32 um grid in y, the common multiple of
+the row height and the M4 and M6 pitches, and on the site grid in x, so the
+blocks' rows and pins line up with the top's tracks. No channel is wider
+than 12 um. The crossbar stages are held in channels 1 and 2 by fences, nine of
+32 bits each per stage, in bit order under the bus pins, so that every bit
+runs straight north. The spine and the strip need no fence, because with the
+blocks in place they are the only wide rows, and the placer fills them from
+the ports.
+
+The top routes signals on M2 to M7. Over the blocks only M7 is free, and it
+runs north to south, so every east-west wire of the top stays in a channel,
+the strip or the spine. The crossbar bus enters on the south edge, runs on
+M7 over ``u_slice0`` and ``u_slice1`` to stage 1, over ``u_version`` to
+stage 2, and over ``u_slice2`` and ``u_slice3`` to the north edge. M8 and M9
+carry only power.
+
+Pins
+----
+
+Each partition faces the spine with its data pins and takes its static
+inputs on the opposite edge. Pins are placed by ``place_pins`` inside the
+regions that ``flow/scripts/pins.tcl`` sets from each level's
+``flow/LEVEL/plan.tcl``. Buses keep bit order, in groups of 64 bits that may
+go on M4 or M6 (M7 on the top's north and south edges). Regions are given
+as fractions of the edge, from south to north or from west to east.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Level
+     - East
+     - West
+     - South
+     - North
+   * - ``mie_slice``
+     - ``res_`` 0.02 to 0.17, ``ver_`` 0.18 to 0.33, ``core_clk`` and
+       ``core_rst_n`` 0.34 to 0.38, ``deal_`` 0.39 to 0.98
+     - ``key`` and ``cfg_`` 0.10 to 0.90, scan ports 0.92 to 0.98
+     -
+     -
+   * - ``mie_version``
+     - clock and reset, ``stat_``, ``lkp_``, ``ver_`` 0.04 to 0.60,
+       ``tbl_`` 0.63 to 0.99, above the macros
+     - ``key`` and ``cfg_`` 0.10 to 0.90, scan ports 0.92 to 0.98
+     -
+     -
+   * - ``mie_top``
+     - ``mc_rsp_``, ``mc_req_``, ``core_clk`` at 0.49, ``mc_tbl_``
+     - ``axi_``, ``reg_clk_out``, ``reg_rst_n``, test and scan ports
+     - ``xbar_clk``, ``xbar_rst_n``, ``xb_in_``
+     - ``xb_out_``
+
+The partitions' scan ports sit on the west edge, next to the top's scan
+pins, because a scan path that crossed the block to the east edge cost
+0.5 ns at the top (see ``runs/``).
+
+Macros
+------
+
+Macros are placed by ``flow/scripts/macros.tcl``, which finds each one by its
+instance name and puts it at a gap from named core edges. Corners snap to
+the site grid in x and, in y, to a multiple of 2.16 um, the common multiple
+of the row height and the M4 pitch, so that the M4 pins of the fakerams stay
+on track. Rows within 1 um of a macro are cut (``MACRO_ROWS_HALO_X`` and
+``_Y``), and that is the keep-out. All fakeram pins are on the macro's west
+edge in R0, and on its east edge in MY. Beside the pins, past the keep-out,
+a soft placement blockage keeps a strip for the hold buffers that repair adds
+after the clock tree. Global placement fills it to 50% at most. It is
+4.32 um wide in the slice, for 97 um\ :sup:`2` of buffers, and 2.16 um
+beside each SRAM of the version partition, for 50 um\ :sup:`2` each.
+
+In the slice the SRAM (``u_store.u_sram.u_macro``) stands at the south-east
+corner, R0, at (133.056, 2.16), with 5.4 um of rows between it and the east
+edge for the port registers and the SRAM's write path. Its read port faces
+west, towards the ring. The placer closes the ring of six round units into a
+loop by itself, with head and tail side by side. The loop sits west of the
+entry table, so the read data travels about 70 um to the absorbing unit,
+which still leaves slack. Fences on the units' flops were tried to pull the
+loop against the SRAM, and they made the slice miss by 2.2 ns, because the
+units' logic, which carries no names, stayed outside the fences.
+
+.. figure:: images/mie_slice_place.png
+   :width: 90%
+
+   Placement of the slice. The six round units are coloured from unit 0
+   (red) to unit 5 (blue), the finish logic is magenta, the entry table grey
+   and the store brown.
+
+In the version partition the six fakerams stand upright along the south
+edge in three pairs, each pair's pins facing one channel. The tag SRAMs
+face the middle channel, where the compare logic sits, and the version
+SRAMs of ways 0 and 1 and of ways 2 and 3 face the outer channels. A macro
+is 310 sites wide and the channels are 433, 433 and 434 sites (23.4 um). The
+55 um band north of the macros holds the replacement state, the miss and
+spill queues and the table walker, next to the ``tbl_`` pins.
+
+.. list-table:: Macros of the version partition (origin from the die's south-west corner)
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Origin, um
+   * - ``u_store.u_version0.u_macro``
+     - MY
+     - (1.080, 2.16)
+   * - ``u_store.u_version1.u_macro``
+     - R0
+     - (41.202, 2.16)
+   * - ``u_store.u_tag0.u_macro``
+     - MY
+     - (57.942, 2.16)
+   * - ``u_store.u_tag1.u_macro``
+     - R0
+     - (98.064, 2.16)
+   * - ``u_store.u_version2.u_macro``
+     - MY
+     - (114.804, 2.16)
+   * - ``u_store.u_version3.u_macro``
+     - R0
+     - (154.980, 2.16)
+
+Power grid
+----------
+
+``flow/scripts/pdn.tcl`` builds the grid of every level. Standard cells get
+rails on M1 and M2 along the rows. A partition adds M5 straps (0.12 um wide)
+and M6 straps (0.288 um wide), each every 5.4 um, and its M6 straps are its
+supply pins, so a partition uses nothing above M6. The fakeram supply pins
+run east-west on M4, so each SRAM gets its own M5 straps every 2.7 um, joined
+to the M4 pins below and to the M6 straps above.
+
+The top repeats M5 and M6 every 10.8 um in the spine, strip and channels,
+and adds M7 (0.544 um, every 10.8 um), M8 and M9 (1.6 um, every 21.6 um,
+with 1 um spacing as the spacing table asks for straps of this length). Its
+supply pins are on M9. Over each block an M7 strap grid lands on the block's
+M6 pins and joins M8. Vias from M6 to M7 and from M8 to M9 get an explicit cut
+pitch (0.078 and 0.114 um), because the default via arrays break the V6 and
+V8 spacing rules. The static drop is budgeted at 1.0% inside each partition
+and 2.0% at the top, with 5 mW for each 64x256 SRAM and 6 mW for each
+256x128. It has not been analysed yet.
+
+Clocks
+------
+
+``core_clk`` enters the top at the middle of the east edge, and each
+partition's ``core_clk`` pin is on its east edge, facing the spine.
+``xbar_clk`` enters at the west end of the south edge, next to the first
+crossbar stage's channel. The register clock is made by the divider and the
+test clock mux in ``u_clocks`` and forwarded on ``reg_clk_out`` at the west
+edge, beside the AXI4-Lite pins. Placement runs with ideal clocks. The clock
+trees are not built yet.
+
+Scan
+----
+
+``flow/scripts/scan_swap.tcl`` swaps every ``DFFHQNx*`` for the ``SDFHx*`` of
+the same drive and threshold voltage after the floorplan and ties its SE pin
+to ``scan_en``. Both cells have only QN, so D, CLK and QN carry over and the
+chain inverts at each stage. After the first global placement,
+``flow/scripts/scan_stitch.tcl`` sorts the flops by the clock root that their
+clock pins trace back to, through buffers, inverters and clock gates, and
+stitches each chain over bands 5.4 um high, counted from the scan ports. On
+each side of the ports the chain runs out through every other band and back
+through the rest, crossing each band in turn, so that it starts beside its
+scan input and ends beside its scan output. A chain never ends on a
+synchronizer's first stage. The
+scan output port, tied low in the netlist, is moved onto the last flop's
+output. Clock gates with a test enable are already in the RTL.
+
+.. list-table:: Scan chains stitched by the flow
+   :header-rows: 1
+
+   * - Chain
+     - Level
+     - Ports
+     - Clock root
+     - Flops
+   * - 0 to 3
+     - ``mie_slice``
+     - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 6,456
+   * - 4
+     - ``mie_version``
+     - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 4,579
+   * - 5
+     - ``mie_top``
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``core_clk``
+     - 2,988
+   * - 6
+     - ``mie_top``
+     - ``scan_in[6]``, ``scan_out[6]``
+     - register clock mux in ``u_clocks``
+     - 255
+   * - 7
+     - ``mie_top``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``xbar_clk``
+     - 578
+
+Checks
+------
+
+After placement the flow runs two checks, and the build fails if either does.
+``flow/scripts/check_place.tcl`` reads the project's SDC against the placed
+design and fails on an unconstrained endpoint or clock, an output without a
+driver, an SDC line that matches nothing, a macro off the site grid, outside
+the core or overlapping another, an illegal placement, an unconnected supply
+pin or a broken supply net, and a plain flop or a scan flop without a scan
+input. It also reports the worst and total negative slack of each clock at
+the slow corner. ``scripts/check_floorplan.py`` holds the placed DEF and the
+level's ``config.mk`` to the targets of this document: utilization as defined
+above within 2 points, pin sides, macro count and orientation, keep-outs,
+complete scan chains, ``MAX_ROUTING_LAYER`` (M6 in a partition, M7 at the
+top) and the top supply layer (M6 and M9).
+
+A global route of the placement, before the clock tree, gives the
+congestion and the slack on routed wires (``flow/scripts/global_route_trial.tcl``).
+Its database is not kept, and it stops no build.

@@ -1,0 +1,45 @@
+# mie_slice, one of four copies of the sector partition
+
+export DESIGN_NAME     = mie_slice
+export DESIGN_NICKNAME = mie_slice
+export PLATFORM        = asap7
+
+MIE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+MIE_BUILD ?= $(MIE_ROOT)/build
+MIE_FLOW_SCRIPTS = $(MIE_ROOT)/flow/scripts
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(MIE_BUILD)/mie_slice/synth/mie_slice.v
+export SDC_FILE            = $(MIE_ROOT)/constraints/mie_slice.func.sdc
+export ASAP7_USE_VT        = RVT LVT SLVT
+
+# corners, with the SRAM's view at both
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan: 172.8 x 66.42 um die, see the Floorplan document
+export DIE_AREA  = 0 0 172.8 66.42
+export CORE_AREA = 1.08 1.08 171.72 65.34
+
+export POST_FLOORPLAN_TCL    = $(MIE_FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL   = $(MIE_FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO      = 1 1
+export MACRO_ROWS_HALO_X     = 1
+export MACRO_ROWS_HALO_Y     = 1
+export PDN_TCL               = $(MIE_FLOW_SCRIPTS)/pdn.tcl
+
+# pins and routing
+export PRE_IO_PLACEMENT_TCL  = $(MIE_FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_H           = M4 M6
+export IO_PLACER_V           = M5
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+
+# placement
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/scan_stitch.tcl
+export SKIP_REPORT_METRICS   = 1

@@ -1,0 +1,48 @@
+# mie_top, with the four slices and the version partition as hardened blocks
+
+export DESIGN_NAME     = mie_top
+export DESIGN_NICKNAME = mie_top
+export PLATFORM        = asap7
+
+MIE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+MIE_BUILD ?= $(MIE_ROOT)/build
+MIE_FLOW_SCRIPTS = $(MIE_ROOT)/flow/scripts
+MIE_SLICE_VIEWS = $(MIE_BUILD)/mie_slice/results/asap7/mie_slice/base/mie_slice
+MIE_VERSION_VIEWS = $(MIE_BUILD)/mie_version/results/asap7/mie_version/base/mie_version
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(MIE_BUILD)/mie_top/synth/mie_top.v
+export SDC_FILE            = $(MIE_ROOT)/constraints/mie_top.func.sdc
+export ASAP7_USE_VT        = RVT LVT SLVT
+
+# corners, with each partition's view of the same corner
+export ADDITIONAL_LEFS = $(MIE_SLICE_VIEWS).lef $(MIE_VERSION_VIEWS).lef
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MIE_SLICE_VIEWS)_slow.lib $(MIE_VERSION_VIEWS)_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MIE_SLICE_VIEWS)_fast.lib $(MIE_VERSION_VIEWS)_fast.lib
+export ADDITIONAL_LIBS = $(MIE_SLICE_VIEWS)_slow.lib $(MIE_VERSION_VIEWS)_slow.lib
+
+# floorplan: 220.32 x 450.36 um die, see the Floorplan document
+export DIE_AREA  = 0 0 220.32 450.36
+export CORE_AREA = 1.08 1.08 219.24 449.28
+
+export POST_FLOORPLAN_TCL    = $(MIE_FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL   = $(MIE_FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO      = 1 1
+export MACRO_ROWS_HALO_X     = 1
+export MACRO_ROWS_HALO_Y     = 1
+export PDN_TCL               = $(MIE_FLOW_SCRIPTS)/pdn.tcl
+
+# pins and routing: south and north pins on M7, which alone crosses the
+# partitions; M8 and M9 carry power only
+export PRE_IO_PLACEMENT_TCL  = $(MIE_FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_H           = M4 M6
+export IO_PLACER_V           = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+
+# placement
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/scan_stitch.tcl
+export SKIP_REPORT_METRICS   = 1

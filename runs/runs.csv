@@ -1,0 +1,18 @@
+run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
+slice-place-1,mie_slice,placement (repair_design),0.035,0.000,0.005,not run,not run,not recorded
+slice-fences,mie_slice,placement (repair_design),-2.233,-1002.214,0.005,not run,not run,not recorded
+slice-place-2,mie_slice,placement (repair_timing),0.056,0.000,0.005,not run,not run,6036
+version-place-1,mie_version,placement (repair_design),-0.005,-0.005,-0.003,not run,not run,not recorded
+version-place-2,mie_version,placement (repair_timing),0.057,0.000,0.001,not run,not run,12163
+top-fences,mie_top,global placement (legalization failed),not reached,not reached,not reached,not run,not run,72365
+top-place-1,mie_top,placement (repair_design),-1.492,-95.736,0.006,not run,not run,72365
+top-place-2,mie_top,placement (repair_timing),-0.017,-0.017,0.010,not run,not run,73448
+slice-place-3,mie_slice,placement (repair_timing) and trial global route,0.049,0.000,0.005,20,not run,5953
+version-place-3,mie_version,placement (repair_timing) and trial global route,0.053,0.000,0.001,638,not run,12175
+top-place-3,mie_top,placement (repair_timing) and trial global route,0.086,0.000,0.010,10135,not run,73434
+version-place-4,mie_version,placement (repair_timing) and trial global route,0.052,0.000,0.004,96,not run,12189
+top-place-4,mie_top,placement (repair_timing) and trial global route,-0.036,-0.036,0.009,69,not run,not recorded
+top-place-5,mie_top,placement (repair_timing) and trial global route,0.042,0.000,0.008,5,not run,73519
+slice-place-4,mie_slice,placement (repair_timing) and trial global route,0.050,0.000,0.005,9,not run,5993
+version-place-5,mie_version,placement (repair_timing) and trial global route,0.058,0.000,0.002,85,not run,12163
+top-place-6,mie_top,placement (repair_timing) and trial global route,-0.058,-0.381,0.009,2,not run,73469
