@@ -1,0 +1,840 @@
+// Test sequences of mie_tb, included into the module
+
+// Sustained hits: throughput figure and activity for power
+task automatic test_workload();
+    int unsigned regions [$];
+    longint completed_start;
+    longint cycle_start;
+    int rate;
+    int window = 10000;
+
+    default_arm();
+    for (int i = 0; i < 64; i++) regions.push_back(20'h00100 + 20'(i * 37));
+    warm(regions);
+
+    for (int i = 0; i < 13000; i++) begin
+        int unsigned region;
+        logic [39:0] address;
+        region = regions[$urandom_range(regions.size() - 1)];
+        address = sector_address(region, $urandom_range(127)) | 40'($urandom_range(31));
+        if (i % 2 == 0) u_mc.send_write(address, random_data());
+        else u_mc.send_read(address, random_data());
+    end
+
+    while (u_mc.accepted < 1500) @(posedge core_clk);
+    @(posedge core_clk);
+    completed_start = u_mc.completed;
+    cycle_start = u_mc.cycle;
+    core_cycles(window);
+    rate = int'((u_mc.completed - completed_start) * 1000 / (u_mc.cycle - cycle_start));
+    $display("FIGURE sectors_per_kcycle %0d", rate);
+    if (rate < 990) fail($sformatf("sustained rate %0d sectors per 1000 cycles, below 990", rate));
+
+    drain("workload");
+    check_counters("after workload");
+endtask
+
+// Uncontended hits, one at a time
+task automatic test_latency();
+    int unsigned regions [$];
+    default_arm();
+    regions = '{20'h00040, 20'h00041, 20'h12345};
+    warm(regions);
+    reg_expect(REG_CNT_MISSES, 32'd3, '1);
+    reg_expect(REG_CNT_FILLS, 32'd3, '1);
+
+    for (int i = 0; i < 60; i++) begin
+        logic [39:0] address;
+        address = sector_address(regions[i % 3], $urandom_range(127));
+        u_mc.push((i % 3 == 2) ? OP_READ : OP_WRITE, address, random_data(), 64'd0, TAG_GOOD, 1'b1);
+        drain("latency");
+        core_cycles($urandom_range(3));
+    end
+
+    reg_expect(REG_CNT_MISSES, 32'd3, '1);
+    reg_expect(REG_CNT_FILLS, 32'd3, '1);
+    reg_expect(REG_CNT_SPILLS, 32'd0, '1);
+    $display("FIGURE hit_latency_cycles %0d", u_mc.max_latency);
+    if (u_mc.latency_samples != 60) fail($sformatf("latency measured on %0d of 60 requests", u_mc.latency_samples));
+    if (u_mc.max_latency > HIT_LATENCY_LIMIT)
+        fail($sformatf("hit latency %0d cycles above the limit of %0d", u_mc.max_latency, HIT_LATENCY_LIMIT));
+    check_counters("after latency");
+endtask
+
+// Registers, arming, and the version rules on a few regions
+task automatic test_basic();
+    logic [127:0] key;
+    logic [39:0]  base;
+    logic [39:0]  address;
+    logic [255:0] data;
+    logic [63:0]  tag;
+    logic [31:0]  value;
+    longint       accepted;
+    int unsigned  hot;
+    int unsigned  cold;
+    int unsigned  regions [$];
+
+    // before arming every request is refused, whatever its address or opcode
+    reg_expect(REG_STATUS, 32'h0, 32'hF);
+    u_mc.send_write(sector_address(20'h00010, 0), random_data());
+    u_mc.send_read(sector_address(20'h00010, 1), random_data());
+    u_mc.send_advance(sector_address(20'h00010, 0));
+    u_mc.push(OP_RESERVED, sector_address(20'h00010, 2), random_data(), 64'd0, TAG_GIVEN, 1'b0);
+    u_mc.send_write(40'h01_0000_1000, random_data());
+    drain("before arming");
+
+    // register map
+    reg_expect(REG_CTRL, 32'h0, '1);
+    reg_expect(REG_KEY0, 32'h0, '1);
+    begin
+        logic [1:0] resp;
+        bit ok;
+        axi_write(REG_CTRL, 32'h1, 4'b0111, resp, ok);
+        if (!ok || resp !== SLVERR) fail("partial strobe write not answered with SLVERR");
+        reg_expect(REG_CTRL, 32'h0, '1);
+        axi_read(12'h100, value, resp, ok);
+        if (!ok || resp !== SLVERR || value !== 32'h0) fail("unmapped read not answered with SLVERR and zero");
+    end
+    reg_write(REG_STATUS, 32'hF, SLVERR);
+    reg_write(REG_CNT_WRITES, 32'h5, SLVERR);
+    reg_write(12'h100, 32'h1, SLVERR);
+    reg_write(REG_CTRL, 32'hFFFF_FFFE, OKAY);
+    reg_expect(REG_CTRL, 32'h0, '1);
+    reg_write(REG_TBL_BASE_LO, 32'hFFFF_FFFF, OKAY);
+    reg_expect(REG_TBL_BASE_LO, 32'hFFFF_FFE0, '1);
+    reg_write(REG_TBL_BASE_HI, 32'hFFFF_FFFF, OKAY);
+    reg_expect(REG_TBL_BASE_HI, 32'h0000_00FF, 32'hFF);
+    reg_expect(REG_STATUS, 32'h0, 32'h7);
+    u_axi.random_timing = 1'b1;
+    for (int i = 0; i < 4; i++) reg_write(REG_KEY0, 32'h1 + 32'(i), OKAY);
+    reg_write(REG_KEY0 + 12'h8, 32'h5, OKAY);
+    reg_write(REG_KEY0 + 12'hC, 32'h6, OKAY);
+    reg_expect(REG_STATUS, 32'h0, 32'h4);
+    begin
+        logic [1:0] resp;
+        bit ok;
+        axi_write(REG_TBL_BASE_LO, 32'h0, 4'b0000, resp, ok);
+        if (!ok || resp !== SLVERR) fail("zero strobe write not answered with SLVERR");
+        reg_expect(REG_TBL_BASE_LO, 32'hFFFF_FFE0, '1);
+    end
+
+    key = random_key();
+    base = {8'h02, 32'h8000_0000};
+    arm(key, base);
+    reg_expect(REG_STATUS, 32'h5, 32'h7);
+    reg_expect(REG_CTRL, 32'h1, '1);
+    reg_expect(REG_TBL_BASE_LO, {base[31:5], 5'd0}, '1);
+    reg_expect(REG_TBL_BASE_HI, {24'd0, base[39:32]}, 32'hFF);
+    reg_write(REG_KEY0, 32'h1234, SLVERR);
+    reg_write(REG_TBL_BASE_LO, 32'h0, SLVERR);
+    reg_write(REG_TBL_BASE_HI, 32'h0, SLVERR);
+    reg_expect(REG_TBL_BASE_LO, {base[31:5], 5'd0}, '1);
+    reg_expect(REG_KEY0, 32'h0, '1);
+
+    u_axi.random_timing = 1'b0;
+
+    // write, read back, wrong tag, wrong data, out of range, reserved opcode
+    hot = 20'h0A0B0;
+    address = sector_address(hot, 3) | 40'd7;
+    data = random_data();
+    tag = sector_mac(key, address, 64'd0, data);
+    u_mc.send_write(address, data);
+    u_mc.send_read_tag(address, data, tag);
+    u_mc.send_read_tag(address, data, tag ^ 64'h1);
+    u_mc.send_read_tag(address, data ^ 256'h1, tag);
+    u_mc.send_read_tag(address ^ 40'h20, data, tag);
+    u_mc.send_read_tag(address ^ 40'h1, data, tag);
+    u_mc.send_write(40'h80_0000_0000 | address, data);
+    u_mc.send_read(40'h01_0000_0000 | address, data);
+    u_mc.send_advance(40'hFF_FFFF_FFFF);
+    u_mc.push(OP_RESERVED, address, data, tag, TAG_GIVEN, 1'b0);
+    drain("basic checks");
+    if (u_mc.last_tag !== tag) fail("write tag differs from the model");
+
+    // replay after an advance on a cached region must fail
+    u_mc.send_advance(sector_address(hot, 100));
+    u_mc.send_read_tag(address, data, tag);
+    u_mc.send_write(address, data);
+    u_mc.send_read(address, data);
+    drain("replay after advance");
+    if (version_of(hot) != 1) fail("model version of the hot region is not 1");
+
+    // advance on a cold region, then write and read in the same region
+    cold = 20'h5F00D;
+    u_mc.send_advance(sector_address(cold, 0));
+    u_mc.send_read_tag(sector_address(cold, 1), data, sector_mac(key, sector_address(cold, 1), 64'd0, data));
+    u_mc.send_write(sector_address(cold, 1), data);
+    u_mc.send_read(sector_address(cold, 1), data);
+    drain("advance on a cold region");
+
+    // random traffic on eight regions
+    for (int i = 0; i < 8; i++) regions.push_back(random_region());
+    for (int i = 0; i < 400; i++) begin
+        int unsigned region;
+        int pick;
+        region = regions[$urandom_range(7)];
+        address = sector_address(region, $urandom_range(127)) | 40'($urandom_range(31));
+        pick = $urandom_range(99);
+        if (pick < 40) u_mc.send_write(address, random_data());
+        else if (pick < 75) u_mc.send_read(address, random_data());
+        else if (pick < 85) u_mc.send_read_tag(address, random_data(), {$urandom, $urandom});
+        else if (pick < 93) u_mc.send_advance(address);
+        else if (pick < 97) u_mc.send_write(address | 40'h10_0000_0000, random_data());
+        else u_mc.push(OP_RESERVED, address, random_data(), 64'd0, TAG_GIVEN, 1'b0);
+    end
+    u_mc.gap_percent = 20;
+    u_mc.rsp_stall_percent = 20;
+    drain("random traffic");
+    u_mc.gap_percent = 0;
+    u_mc.rsp_stall_percent = 0;
+    check_counters("after random traffic");
+
+    // duplicate IDs: each request gets its own response
+    u_mc.duplicate_count = 6;
+    for (int i = 0; i < 24; i++) begin
+        address = sector_address(hot, i) | 40'(i);
+        if (i % 3 == 2) u_mc.send_read(address, random_data());
+        else u_mc.send_write(address, random_data());
+    end
+    drain("duplicate IDs");
+    if (u_mc.duplicate_count != 0) fail("duplicate IDs were not all sent");
+    check_counters("after duplicate IDs");
+
+    // with ENABLE cleared and the engine armed, the intake takes nothing
+    reg_write(REG_CTRL, 32'd0, OKAY);
+    reg_expect(REG_STATUS, 32'h1, 32'h1);
+    accepted = u_mc.accepted;
+    u_mc.send_write(sector_address(hot, 9), random_data());
+    core_cycles(100);
+    if (u_mc.accepted != accepted) fail("request accepted with CTRL.ENABLE at 0");
+    if (mc_req_ready !== 1'b0) fail("mc_req_ready high with CTRL.ENABLE at 0");
+    reg_write(REG_CTRL, 32'd1, OKAY);
+    drain("after re-enable");
+    reg_expect(REG_STATUS, 32'h5, 32'hF);
+    check_counters("end of basic");
+endtask
+
+// Review cases on the version cache and the miss table
+task automatic test_directed();
+    logic [127:0] key;
+    logic [255:0] data_a, data_b, data_c;
+    logic [39:0]  address_a, address_b, address_c;
+    int unsigned  region;
+    int unsigned  set_regions [$];
+    int           misses_before, fills_before, misses_after, fills_after;
+
+    key = random_key();
+    arm(key, {8'h00, 32'h4000_0000});
+    u_table.delay_min = 8;
+    u_table.delay_max = 16;
+
+    // R1: read A misses, advance of the same cold region, write B; B must carry version 1
+    region = 20'h01234;
+    address_a = sector_address(region, 1);
+    address_b = sector_address(region, 2);
+    data_a = random_data();
+    data_b = random_data();
+    u_mc.send_read_tag(address_a, data_a, sector_mac(key, address_a, 64'd0, data_a));
+    u_mc.send_advance(sector_address(region, 0));
+    u_mc.send_write(address_b, data_b);
+    drain("R1");
+    if (u_mc.last_tag !== sector_mac(key, address_b, 64'd1, data_b)) fail("R1: write after the advance not tagged at version 1");
+    u_mc.send_read_tag(address_b, data_b, sector_mac(key, address_b, 64'd1, data_b));
+    u_mc.send_read_tag(address_a, data_a, sector_mac(key, address_a, 64'd0, data_a));
+    drain("R1 re-read");
+    expect_status_of(address_b, ST_OK, "R1 read of B");
+    expect_status_of(address_a, ST_FAIL, "R1 stale read of A");
+
+    // three back-to-back advances of a cold region, with writes between them
+    region = 20'h02468;
+    address_a = sector_address(region, 5);
+    address_b = sector_address(region, 6);
+    address_c = sector_address(region, 7);
+    data_a = random_data();
+    data_b = random_data();
+    data_c = random_data();
+    u_mc.send_write(address_a, data_a);
+    u_mc.send_advance(address_a);
+    u_mc.send_advance(address_a);
+    u_mc.send_write(address_b, data_b);
+    u_mc.send_advance(address_a);
+    u_mc.send_write(address_c, data_c);
+    drain("three advances");
+    if (version_of(region) != 3) fail("model version after three advances is not 3");
+    u_mc.send_read_tag(address_a, data_a, sector_mac(key, address_a, 64'd0, data_a));
+    u_mc.send_read_tag(address_b, data_b, sector_mac(key, address_b, 64'd2, data_b));
+    u_mc.send_read_tag(address_c, data_c, sector_mac(key, address_c, 64'd3, data_c));
+    drain("three advances re-read");
+    expect_status_of(address_a, ST_FAIL, "read of data written before the advances");
+    expect_status_of(address_b, ST_FAIL, "read of data written between the second and third advance");
+    expect_status_of(address_c, ST_OK, "read of data written after the third advance");
+
+    // R5: five misses to one set, each region advanced, then all re-read
+    for (int k = 0; k < 5; k++) set_regions.push_back(20'h00077 + 20'(k * 512));
+    foreach (set_regions[k]) u_mc.send_advance(sector_address(set_regions[k], 0));
+    foreach (set_regions[k]) u_mc.send_write(sector_address(set_regions[k], 1), random_data());
+    drain("R5 advances");
+    for (int pass = 0; pass < 2; pass++) begin
+        foreach (set_regions[k]) u_mc.send_read(sector_address(set_regions[k], 2), random_data());
+        drain("R5 re-read");
+    end
+    foreach (set_regions[k]) expect_status_of(sector_address(set_regions[k], 2), ST_OK, "R5 re-read at version 1");
+
+    // a miss that finds every way of its set pending waits and is then served
+    u_table.delay_min = 40;
+    u_table.delay_max = 40;
+    reg_expect(REG_STATUS, 32'h5, 32'hF);
+    u_mc.send_read(sector_address(20'h0ABCD, 0), random_data());
+    core_cycles(10);
+    reg_expect(REG_STATUS, 32'hD, 32'hF);
+    drain("busy");
+    reg_expect(REG_STATUS, 32'h5, 32'hF);
+    set_regions.delete();
+    for (int k = 0; k < 6; k++) set_regions.push_back(20'h00123 + 20'(k * 512));
+    foreach (set_regions[k]) u_mc.send_read(sector_address(set_regions[k], 0), random_data());
+    foreach (set_regions[k]) u_mc.send_read(sector_address(set_regions[k], 1), random_data());
+    drain("all ways pending");
+    foreach (set_regions[k]) expect_status_of(sector_address(set_regions[k], 1), ST_OK, "miss on an all-pending set");
+
+    // R2: lookups every cycle to a region whose fill is about to install, at several table delays
+    for (int delay = 2; delay < 10; delay++) begin
+        u_table.delay_min = delay;
+        u_table.delay_max = delay;
+        region = 20'h30000 + 20'(delay * 4);
+        for (int i = 0; i < 120; i++) begin
+            if (i % 7 == 3) u_mc.send_advance(sector_address(region, 0));
+            else if (i % 2 == 0) u_mc.send_write(sector_address(region, i), random_data());
+            else u_mc.send_read(sector_address(region + 20'((i / 2) % 2 * 512), i), random_data());
+        end
+        drain("R2");
+    end
+
+    // a fill while a lookup arrives every cycle must complete before the stream ends
+    u_table.delay_min = 4;
+    u_table.delay_max = 8;
+    set_regions = '{20'h00900, 20'h00901, 20'h00902, 20'h00903};
+    warm(set_regions);
+    address_a = sector_address(20'h7ABCD, 3);
+    u_mc.send_read(address_a, random_data());
+    for (int i = 0; i < 3000; i++) begin
+        u_mc.send_write(sector_address(set_regions[i % 4], i % 128), random_data());
+    end
+    drain("fill under a lookup stream");
+    if (!u_mc.done_cycle_of.exists(address_a)) fail("fill under a lookup stream: no response");
+    else if (u_mc.done_cycle_of[address_a] - u_mc.accept_cycle_of[address_a] > 1500)
+        fail($sformatf("fill under a lookup stream took %0d cycles",
+                       u_mc.done_cycle_of[address_a] - u_mc.accept_cycle_of[address_a]));
+    else $display("fill under a lookup stream done in %0d cycles",
+                  u_mc.done_cycle_of[address_a] - u_mc.accept_cycle_of[address_a]);
+
+    report_walker("directed");
+    check_counters("end of directed");
+endtask
+
+// Fills and spills: dirty evictions, all-dirty sets, re-reads under a miss stream
+task automatic test_evict();
+    logic [127:0] key;
+    int unsigned  dirty [$];
+    int unsigned  stream [$];
+    logic [39:0]  address_x;
+    int           spills;
+
+    key = random_key();
+    arm(key, {8'h00, 32'h0800_0000});
+    u_table.delay_min = 1;
+    u_table.delay_max = 12;
+    u_table.stall_percent = 30;
+    u_mc.rsp_stall_percent = 20;
+
+    // R3: four sets with every way dirty, then a miss stream into those sets
+    for (int s = 0; s < 4; s++)
+        for (int w = 0; w < 4; w++) dirty.push_back(20'h00040 + 20'(s) + 20'(w * 512));
+    foreach (dirty[i]) u_mc.send_advance(sector_address(dirty[i], 0));
+    foreach (dirty[i]) u_mc.send_advance(sector_address(dirty[i], 0));
+    foreach (dirty[i]) u_mc.send_read(sector_address(dirty[i], 1), random_data());
+    drain("dirty sets");
+    for (int k = 0; k < 24; k++) stream.push_back(20'h00040 + 20'(k % 4) + 20'((4 + k / 4) * 512));
+    foreach (stream[i]) u_mc.send_read(sector_address(stream[i], 2), random_data());
+    drain("R3 miss stream over dirty sets");
+    foreach (stream[i]) expect_status_of(sector_address(stream[i], 2), ST_OK, "R3 stream");
+    report_walker("after R3");
+
+    // evicted regions read back at version 2 from the table
+    foreach (dirty[i]) u_mc.send_read(sector_address(dirty[i], 3), random_data());
+    drain("re-read of evicted regions");
+    foreach (dirty[i]) expect_status_of(sector_address(dirty[i], 3), ST_OK, "re-read of an evicted dirty region");
+    read_counter(REG_CNT_SPILLS, spills);
+    $display("spills after the all-dirty stream: %0d", spills);
+    if (spills < 8) fail($sformatf("only %0d spills after a miss stream over four all-dirty sets", spills));
+
+    // R4: an evicted dirty region read again while clean misses keep coming, at four table timings
+    for (int t = 0; t < 4; t++) begin
+        int unsigned  region_x;
+        logic [39:0]  last_clean;
+        region_x = 20'h00555 + 20'(t * 16);
+        address_x = sector_address(region_x, 4);
+        u_table.delay_min = (t == 3) ? 1 : 2 + 3 * t;
+        u_table.delay_max = (t == 3) ? 12 : 2 + 3 * t;
+        u_mc.send_advance(address_x);
+        u_mc.send_read(address_x, random_data());
+        drain("R4 set-up");
+        for (int k = 1; k <= 6; k++) u_mc.send_read(sector_address(region_x + 20'(k * 512), 0), random_data());
+        u_mc.send_read(address_x | 40'h20, random_data());
+        for (int k = 0; k < 40; k++) u_mc.send_read(sector_address(20'h10000 + 20'(t * 4096 + k * 7), 0), random_data());
+        last_clean = sector_address(20'h10000 + 20'(t * 4096 + 39 * 7), 0);
+        drain("R4 stream");
+        expect_status_of(address_x | 40'h20, ST_OK, "R4 re-read");
+        if (u_mc.done_cycle_of.exists(address_x | 40'h20) && u_mc.done_cycle_of.exists(last_clean)) begin
+            longint wait_cycles;
+            wait_cycles = u_mc.done_cycle_of[address_x | 40'h20] - u_mc.accept_cycle_of[address_x | 40'h20];
+            $display("R4 re-read of an evicted dirty region done in %0d cycles, clean stream in %0d",
+                     wait_cycles, u_mc.done_cycle_of[last_clean] - u_mc.accept_cycle_of[address_x | 40'h20]);
+            if (wait_cycles > 6000) fail($sformatf("R4: re-read waited %0d cycles", wait_cycles));
+            if (u_mc.done_cycle_of[address_x | 40'h20] > u_mc.done_cycle_of[last_clean])
+                fail("R4: re-read finished after the whole clean miss stream");
+        end
+    end
+    u_table.delay_min = 1;
+    u_table.delay_max = 12;
+
+    // back-pressure on the table port alone
+    u_table.stall_percent = 80;
+    u_mc.rsp_stall_percent = 60;
+    for (int k = 0; k < 40; k++) begin
+        u_mc.send_advance(sector_address(20'h00040 + 20'(k % 4) + 20'((k / 4) * 512), 0));
+        u_mc.send_read(sector_address(20'h00040 + 20'(k % 4) + 20'((k / 4) * 512), 5), random_data());
+    end
+    drain("back-pressure");
+    u_table.stall_percent = 0;
+    u_mc.rsp_stall_percent = 0;
+
+    report_walker("evict");
+    check_counters("end of evict");
+endtask
+
+// R7 on the fill path: a changed leaf, then a changed top node
+task automatic test_tamper_fill();
+    logic [127:0] key;
+    int unsigned  warm_region;
+    int unsigned  region;
+    logic [39:0]  address;
+    bit           seen;
+
+    for (int part = 0; part < 2; part++) begin
+        key = random_key();
+        arm(key, {8'h00, 32'h1000_0000});
+        warm_region = 20'h00AAA;
+        warm('{warm_region});
+        region = 20'h0C0DE + 20'(part);
+        address = sector_address(region, 1);
+        if (part == 0) u_table.tamper(path_node(region, 0), int'((region + 1) % 4), 64'd5);
+        else u_table.tamper(path_node(region, 9), 2, 64'h1);
+        integrity_expected = 1'b1;
+        u_mc.send_read(address, random_data());
+        u_mc.send_read(address | 40'h40, random_data());
+        u_mc.send_write(address | 40'h60, random_data());
+        drain("tampered fill");
+        expect_status_of(address, ST_FAIL, "read on a tampered fill path");
+        expect_status_of(address | 40'h40, ST_FAIL, "second read waiting on the tampered fill");
+
+        wait_status_bit(STATUS_INTEGRITY, 10, seen);
+        if (!seen) fail("STATUS.INTEGRITY not set after a tampered fill");
+        model_integrity = 1'b1;
+        integrity_expected = 1'b0;
+        u_mc.send_read(sector_address(warm_region, 0), random_data());
+        u_mc.send_write(sector_address(warm_region, 1), random_data());
+        u_mc.send_advance(sector_address(warm_region, 1));
+        u_mc.send_read(address, random_data());
+        drain("requests after an integrity error");
+        expect_status_of(sector_address(warm_region, 0), ST_REFUSED, "read of a cached region after an integrity error");
+        check_counters("after tampered fill");
+
+        // only a core reset clears the error
+        pulse_core_reset(RESET_CYCLES);
+        core_cycles(4);
+        reg_expect(REG_STATUS, 32'h0, 32'h3);
+    end
+endtask
+
+// R7 on the spill path: a changed level-1 node on the path of a dirty region being evicted
+task automatic test_tamper_spill();
+    logic [127:0] key;
+    int unsigned  region;
+    logic [39:0]  address;
+    bit           seen;
+
+    key = random_key();
+    arm(key, {8'h00, 32'h1800_0000});
+    region = 20'h00321;
+    address = sector_address(region, 2);
+    u_mc.send_advance(address);
+    u_mc.send_read(address, random_data());
+    drain("dirty region");
+    expect_status_of(address, ST_OK, "read of the dirty region");
+
+    u_table.tamper(path_node(region, 1), 3, 64'hBAD);
+    integrity_expected = 1'b1;
+    for (int k = 1; k <= 8; k++) u_mc.send_read(sector_address(region + 20'(k * 512), 0), random_data());
+    u_mc.send_read(address | 40'h20, random_data());
+    drain("evictions with a tampered spill path");
+    wait_status_bit(STATUS_INTEGRITY, 40, seen);
+    if (!seen) fail("STATUS.INTEGRITY not set after a tampered spill");
+    else begin
+        logic [1:0] status;
+        status = u_mc.status_of[address | 40'h20];
+        if (status !== ST_FAIL && status !== ST_REFUSED)
+            fail($sformatf("read waiting on the failed spill got status %0d", status));
+    end
+    model_integrity = 1'b1;
+    integrity_expected = 1'b0;
+    u_mc.send_read(address, random_data());
+    u_mc.send_write(sector_address(region + 20'h2, 0), random_data());
+    drain("requests after a spill integrity error");
+    reg_expect(REG_STATUS, 32'h2, 32'h2);
+    report_walker("tamper spill");
+    check_counters("after tampered spill");
+endtask
+
+// R6: core reset alone in mid-traffic, replay afterwards, re-arming with a new key
+task automatic test_core_reset();
+    logic [127:0] key1, key2;
+    logic [39:0]  address;
+    logic [255:0] data;
+    logic [63:0]  tag0;
+    longint       release_cycle;
+    longint       accepted;
+    int           remaining;
+    logic [31:0]  value;
+    int           ticket;
+
+    key1 = random_key();
+    arm(key1, {8'h00, 32'h0400_0000});
+    address = sector_address(20'h00ABC, 1);
+    data = random_data();
+    tag0 = sector_mac(key1, address, 64'd0, data);
+    u_mc.send_write(address, data);
+    u_mc.send_advance(address);
+    u_mc.send_write(address, random_data());
+    drain("before core reset");
+
+    // mid-traffic: hits and misses in flight, requests waiting in the driver
+    for (int i = 0; i < 300; i++) begin
+        if (i % 3 == 0) u_mc.send_read(sector_address(20'h00ABC + 20'(i % 9 * 512), i % 128), random_data());
+        else u_mc.send_write(sector_address(20'h00ABC, i % 128), random_data());
+    end
+    while (u_mc.queue.size() >= 200) @(posedge core_clk);
+    core_rst_n = 1'b0;
+    core_cycles(RESET_CYCLES);
+    #0.1 core_rst_n = 1'b1;
+    release_cycle = u_mc.cycle;
+    remaining = u_mc.queue.size() + (u_mc.presenting ? 1 : 0);
+    accepted = u_mc.accepted;
+
+    // the request waiting is taken in the first cycle after reset ends, and refused
+    while (u_mc.accepted == accepted) @(posedge core_clk);
+    $display("first request after core reset taken %0d cycles after release", u_mc.cycle - release_cycle);
+    if (u_mc.cycle - release_cycle > 5) fail("first request after core reset not taken at once");
+    drain("after core reset");
+    if (u_mc.status_seen[ST_REFUSED] != remaining)
+        fail($sformatf("%0d of %0d requests after a core reset refused", u_mc.status_seen[ST_REFUSED], remaining));
+    reg_expect(REG_STATUS, 32'h0, 32'h7);
+    reg_expect(REG_CTRL, 32'h1, '1);
+
+    // R6: replay is refused, the old key cannot be reused while enabled
+    u_mc.send_read_tag(address, data, tag0);
+    drain("replay after core reset");
+    expect_status_of(address, ST_REFUSED, "replay after a core reset");
+    reg_write(REG_KEY0, 32'h1, SLVERR);
+    reg_expect(REG_STATUS, 32'h0, 32'h7);
+    reg_write(REG_CTRL, 32'h0, OKAY);
+    reg_write(REG_CTRL, 32'h1, OKAY);
+    core_cycles(20);
+    reg_expect(REG_STATUS, 32'h0, 32'h1);
+    u_mc.send_read_tag(address, data, tag0);
+    drain("replay with ENABLE and no new key");
+    expect_status_of(address, ST_REFUSED, "replay without a new key");
+
+    key2 = random_key();
+    arm(key2, {8'h00, 32'h0400_0000});
+    u_mc.send_read_tag(address, data, tag0);
+    u_mc.send_write(address, data);
+    u_mc.send_read(address, data);
+    drain("after re-arming");
+
+    // a core reset during a register read stops reg_clk_out; the read completes afterwards
+    ticket = u_axi.post(1'b0, REG_CNT_WRITES, 32'd0, 4'hF);
+    core_cycles(3);
+    pulse_core_reset(RESET_CYCLES);
+    core_cycles(60);
+    if (u_axi.finished < ticket) fail("register read across a core reset did not complete");
+    while (u_axi.finished < ticket) @(posedge core_clk);
+    if (!u_axi.result_ok[ticket] || u_axi.result_resp[ticket] !== OKAY)
+        fail("register read across a core reset failed");
+
+    // back-to-back core resets at the minimum length, then an access at once
+    pulse_core_reset(RESET_CYCLES);
+    core_cycles(2);
+    pulse_core_reset(RESET_CYCLES);
+    u_mc.send_write(address, data);
+    release_cycle = u_mc.cycle;
+    drain("access right after core reset");
+    if (u_mc.accept_cycle_of[address] - release_cycle > 5)
+        fail($sformatf("first request after core reset taken %0d cycles after release",
+                       u_mc.accept_cycle_of[address] - release_cycle));
+    expect_status_of(address, ST_REFUSED, "access in the first cycle after core reset");
+    arm(random_key(), {8'h00, 32'h0400_0000});
+    u_mc.send_write(address, data);
+    u_mc.send_read(address, data);
+    drain("after second re-arming");
+    check_counters("end of core reset");
+endtask
+
+// Register reset alone: accepted work completes, CTRL clears, the captured key stays
+task automatic test_reg_reset();
+    logic [127:0] key;
+    logic [39:0]  address_x;
+    longint       accepted;
+    longint       release_time;
+    int unsigned  region;
+    bit           done;
+    int           ticket;
+
+    key = random_key();
+    arm(key, {8'h00, 32'h0C00_0000});
+    warm('{20'h00011, 20'h00012});
+
+    // mid-traffic, asserted 50 ps before a reg_clk_out edge
+    for (int i = 0; i < 400; i++) begin
+        if (i % 5 == 0) u_mc.send_read(sector_address(20'h40000 + 20'(i), 0), random_data());
+        else if (i % 2 == 0) u_mc.send_write(sector_address(20'h00011, i % 128), random_data());
+        else u_mc.send_read(sector_address(20'h00012, i % 128), random_data());
+    end
+    u_mc.rsp_stall_percent = 25;
+    while (u_mc.accepted <= 150) @(posedge core_clk);
+    @(posedge reg_clk_out);
+    #(2.0 * period_ns - 0.05);
+    reg_rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge reg_clk_out);
+    #0.1 reg_rst_n = 1'b1;
+
+    // first access after the reset ends
+    reg_expect(REG_CTRL, 32'h0, '1);
+    reg_expect(REG_TBL_BASE_LO, 32'h0, '1);
+    reg_expect(REG_STATUS, 32'h1, 32'h1);
+    accepted = u_mc.accepted;
+    for (int i = 0; i < 20000 && u_mc.outstanding.size() != 0; i++) @(posedge core_clk);
+    if (u_mc.outstanding.size() != 0) fail("accepted work did not complete after a register reset");
+    if (u_mc.accepted != accepted) fail("intake took requests after a register reset cleared ENABLE");
+    reg_write(REG_CTRL, 32'h1, OKAY);
+    drain("after register reset");
+    u_mc.rsp_stall_percent = 0;
+
+    // register reset during a spill, with a read of the spilled region parked
+    u_table.delay_min = 25;
+    u_table.delay_max = 30;
+    region = 20'h00777;
+    address_x = sector_address(region, 8);
+    u_mc.send_advance(address_x);
+    u_mc.send_read(address_x, random_data());
+    drain("spill set-up");
+    for (int k = 1; k <= 6; k++) u_mc.send_read(sector_address(region + 20'(k * 512), 0), random_data());
+    u_mc.send_read(address_x | 40'h20, random_data());
+    done = 1'b0;
+    for (int i = 0; i < 40000 && !done; i++) begin
+        @(posedge core_clk);
+        done = u_table.writes_of.exists(path_node(region, 0));
+    end
+    if (!done) fail("no spill of the evicted dirty region seen");
+    pulse_reg_reset(RESET_CYCLES);
+    drain("parked read across a register reset");
+    expect_status_of(address_x | 40'h20, ST_OK, "parked read across a register reset");
+    reg_write(REG_CTRL, 32'h1, OKAY);
+    u_mc.send_write(address_x, random_data());
+    u_mc.send_read(address_x, random_data());
+    drain("key unchanged after register reset");
+
+    // register reset during a register read: no response afterwards, next access works
+    ticket = u_axi.post(1'b0, REG_STATUS, 32'd0, 4'hF);
+    @(posedge reg_clk_out);
+    #0.3;
+    pulse_reg_reset(RESET_CYCLES);
+    release_time = $time;
+    reg_expect(REG_CTRL, 32'h0, '1);
+    if ($time - release_time > 40) fail("first register access after reset took too long");
+    reg_write(REG_CTRL, 32'h1, OKAY);
+    u_mc.send_write(address_x, random_data());
+    drain("after second register reset");
+    check_counters("end of register reset");
+endtask
+
+// Crossbar reset alone, then all resets together at their minimum length
+task automatic test_xbar_reset();
+    logic [127:0] key;
+    longint       start_cycle;
+
+    key = random_key();
+    arm(key, {8'h00, 32'h0100_0000});
+    for (int i = 0; i < 1500; i++) begin
+        if (i % 4 == 0) u_mc.send_read(sector_address(20'h50000 + 20'(i % 40), i % 128), random_data());
+        else u_mc.send_write(sector_address(20'h50000 + 20'(i % 40), i % 128), random_data());
+    end
+    for (int k = 0; k < 6; k++) begin
+        xbar_cycles($urandom_range(20, 60));
+        #($urandom_range(0, 900) * 1ps);
+        pulse_xbar_reset(RESET_CYCLES);
+    end
+    drain("traffic across crossbar resets");
+    check_counters("after crossbar resets");
+    reg_expect(REG_STATUS, 32'h5, 32'h7);
+
+    // all three at their minimum length; the register count starts when reg_clk_out restarts
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    xbar_rst_n = 1'b0;
+    start_cycle = u_mc.cycle;
+    xbar_cycles(RESET_CYCLES);
+    #0.1 xbar_rst_n = 1'b1;
+    while (u_mc.cycle < start_cycle + RESET_CYCLES) @(posedge core_clk);
+    #0.1 core_rst_n = 1'b1;
+    repeat (RESET_CYCLES) @(posedge reg_clk_out);
+    #0.1 reg_rst_n = 1'b1;
+    reg_expect(REG_STATUS, 32'h0, 32'hF);
+    reg_expect(REG_CTRL, 32'h0, '1);
+    default_arm();
+    for (int i = 0; i < 200; i++) u_mc.send_write(sector_address(20'h50000 + 20'(i % 40), i % 128), random_data());
+    drain("after all resets");
+    check_counters("end of crossbar reset");
+endtask
+
+// A reset asserted in each cycle of a transfer between clocks
+task automatic test_reset_sweep();
+    logic [127:0] key_before, key_after;
+    logic [39:0]  address;
+    logic [31:0]  status;
+    int           ticket;
+
+    // register reset around the ENABLE write that arms the engine
+    for (int k = 0; k < 10; k++) begin
+        pulse_core_reset(RESET_CYCLES);
+        key_before = random_key();
+        reg_write(REG_CTRL, 32'h0, OKAY);
+        write_key(key_before);
+        u_table.scrub();
+        table_base = 40'h00_0200_0000;
+        reg_write(REG_TBL_BASE_LO, 32'h0200_0000, OKAY);
+        reg_write(REG_TBL_BASE_HI, 32'h0, OKAY);
+        ticket = u_axi.post(1'b1, REG_CTRL, 32'h1, 4'hF);
+        core_cycles(k);
+        pulse_reg_reset(RESET_CYCLES);
+        while (u_axi.finished < ticket) @(posedge core_clk);
+        reg_expect(REG_CTRL, 32'h0, '1);
+        read_status(status);
+        address = sector_address(20'h00100 + 20'(k), 0);
+        key_after = random_key();
+        if (status[STATUS_ARMED]) begin
+            // armed before the reset: ENABLE alone resumes with the first key
+            captured_key = key_before;
+            model_armed = 1'b1;
+            reg_write(REG_CTRL, 32'h0, OKAY);
+            write_key(key_after);
+            reg_write(REG_TBL_BASE_LO, 32'h0200_0000, OKAY);
+            reg_write(REG_CTRL, 32'h1, OKAY);
+        end else begin
+            u_mc.send_write(address, random_data());
+            drain("refused before arming");
+            arm(key_after, 40'h00_0200_0000);
+        end
+        u_mc.send_write(address, random_data());
+        u_mc.send_read(address, random_data());
+        drain("after reset around arming");
+        $display("reset %0d cycles into the ENABLE write: armed %0d", k, status[STATUS_ARMED]);
+    end
+
+    // register reset around an AXI write of a key word
+    for (int k = 0; k < 8; k++) begin
+        pulse_core_reset(RESET_CYCLES);
+        reg_write(REG_CTRL, 32'h0, OKAY);
+        ticket = u_axi.post(1'b1, REG_KEY0 + 12'hC, 32'hCAFE_0000 + 32'(k), 4'hF);
+        core_cycles(k);
+        pulse_reg_reset(RESET_CYCLES);
+        while (u_axi.finished < ticket) @(posedge core_clk);
+        arm(random_key(), 40'h00_0300_0000);
+        u_mc.send_write(sector_address(20'h00200, k), random_data());
+        u_mc.send_read(sector_address(20'h00200, k), random_data());
+        drain("after reset around a key write");
+    end
+
+    // core reset in each cycle around a table-port transfer
+    for (int k = 0; k < 8; k++) begin
+        bit seen;
+        pulse_core_reset(RESET_CYCLES);
+        arm(random_key(), 40'h00_0400_0000);
+        u_table.delay_min = 3;
+        u_table.delay_max = 3;
+        u_mc.send_read(sector_address(20'h03000 + 20'(k), 0), random_data());
+        seen = 1'b0;
+        for (int i = 0; i < 200 && !seen; i++) begin
+            @(posedge core_clk);
+            seen = (mc_tbl_req_valid === 1'b1);
+        end
+        if (!seen) fail("no table request for a cold read");
+        core_cycles(k);
+        pulse_core_reset(RESET_CYCLES);
+        core_cycles(10);
+        arm(random_key(), 40'h00_0400_0000);
+        u_mc.send_read(sector_address(20'h03000 + 20'(k), 1), random_data());
+        u_mc.send_write(sector_address(20'h03000 + 20'(k), 2), random_data());
+        drain("after core reset around a table transfer");
+    end
+
+    // crossbar reset at each phase of the crossbar clock, with core and register resets between
+    for (int k = 0; k < 9; k++) begin
+        xbar_cycles(7);
+        #(k * 100ps);
+        pulse_xbar_reset(RESET_CYCLES);
+        core_cycles(3);
+        if (k % 3 == 0) pulse_core_reset(RESET_CYCLES);
+        if (k % 3 == 1) pulse_reg_reset(RESET_CYCLES);
+    end
+
+    arm(random_key(), 40'h00_0500_0000);
+    for (int i = 0; i < 100; i++) u_mc.send_read(sector_address(20'h04000 + 20'(i % 8), i), random_data());
+    drain("end of reset sweep");
+    check_counters("end of reset sweep");
+endtask
+
+// Random traffic with back-pressure on both ports
+task automatic test_random();
+    int unsigned pool [$];
+    logic [127:0] key;
+
+    key = random_key();
+    arm(key, {8'h00, 32'h0080_0000});
+    for (int s = 0; s < 10; s++) begin
+        int unsigned set_index;
+        set_index = $urandom_range(511);
+        for (int w = 0; w < 5; w++) pool.push_back(set_index + 512 * (w + 5 * s));
+    end
+    u_table.delay_min = 1;
+    u_table.delay_max = 10;
+    u_table.stall_percent = 30;
+    u_mc.rsp_stall_percent = 30;
+    u_mc.gap_percent = 10;
+
+    for (int i = 0; i < 1200; i++) begin
+        logic [39:0] address;
+        int pick;
+        address = sector_address(pool[$urandom_range(pool.size() - 1)], $urandom_range(127)) | 40'($urandom_range(31));
+        pick = $urandom_range(99);
+        if (pick < 35) u_mc.send_write(address, random_data());
+        else if (pick < 70) u_mc.send_read(address, random_data());
+        else if (pick < 80) u_mc.send_read_tag(address, random_data(), {$urandom, $urandom});
+        else if (pick < 90) u_mc.send_advance(address);
+        else if (pick < 95) u_mc.send_read(address | 40'h01_0000_0000, random_data());
+        else u_mc.push(OP_RESERVED, address, random_data(), 64'd0, TAG_GIVEN, 1'b0);
+        if (i == 600) u_mc.rsp_stall_percent = 0;
+    end
+    drain("random traffic");
+    report_walker("random");
+    check_counters("end of random");
+endtask

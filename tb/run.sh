@@ -1,0 +1,100 @@
+#!/bin/sh
+# Build the testbench and run every entry of tb/runs.txt in Verilator and in the four-state simulator
+#
+# Usage, from anywhere: tb/run.sh [verilator|four-state|all] [PATTERN]
+# The four-state simulator command comes from tools/simulator.env (FOUR_STATE_SIM and
+# FOUR_STATE_RANDOM_START), or from the environment.
+
+set -u
+cd "$(dirname "$0")/.."
+
+mode=${1:-all}
+pattern=${2:-}
+period_ns=1.0
+build=build/tb
+mkdir -p "$build/logs"
+
+files="$build/files.f"
+{
+    for name in mie_tb_pkg mie_axi_master mie_table_memory mie_mc_agent mie_xbar_checker mie_tb; do
+        echo "tb/$name.sv"
+    done
+    ls rtl/common/*.v rtl/slice/*.v rtl/version/*.v rtl/top/*.v sim/models/*.v
+} > "$files"
+
+if [ -f tools/simulator.env ]; then
+    . tools/simulator.env
+fi
+
+failures=0
+results="$build/results.txt"
+: > "$results"
+
+# A run passes when its last line of its own is BENCH PASS and nothing reports an error.
+judge() {
+    log=$1
+    label=$2
+    last=$(grep -v '^- ' "$log" | grep -v '^[[:space:]]*$' | tail -n 1)
+    if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^%Error' -e '^ERROR' -e 'Assertion failed' "$log"; then
+        verdict=PASS
+    else
+        verdict=FAIL
+        failures=$((failures + 1))
+    fi
+    figures=$(grep '^FIGURE' "$log" | tr '\n' ' ')
+    printf '%-5s %-12s %s %s\n' "$verdict" "$label" "$3" "$figures" | tee -a "$results"
+}
+
+run_verilator() {
+    if ! verilator --binary --timing -j 2 -Wno-fatal --top-module mie_tb -Itb -f "$files" \
+            --Mdir "$build/verilator" > "$build/logs/verilator_build.log" 2>&1; then
+        echo "FAIL  verilator    build, see $build/logs/verilator_build.log" | tee -a "$results"
+        failures=$((failures + 1))
+        return
+    fi
+    while read -r args; do
+        [ -z "$args" ] && continue
+        case "$args" in *"$pattern"*) ;; *) continue ;; esac
+        name=$(echo "$args" | sed -e 's/^+//' -e 's/ +/,/g')
+        log="$build/logs/verilator_$name.log"
+        start=$(date +%s.%N)
+        # shellcheck disable=SC2086
+        timeout 60 "$build/verilator/Vmie_tb" $args +period_ns=$period_ns > "$log" 2>&1
+        seconds=$(echo "$(date +%s.%N) - $start" | bc)
+        judge "$log" verilator "$args (${seconds%???????} s)"
+    done < tb/runs.txt
+}
+
+run_four_state() {
+    if [ -z "${FOUR_STATE_SIM:-}" ]; then
+        echo "FAIL  four-state   no simulator command: set FOUR_STATE_SIM or add tools/simulator.env" | tee -a "$results"
+        failures=$((failures + 1))
+        return
+    fi
+    seed=1
+    while read -r args; do
+        [ -z "$args" ] && continue
+        case "$args" in *"$pattern"*) ;; *) continue ;; esac
+        name=$(echo "$args" | sed -e 's/^+//' -e 's/ +/,/g')
+        log="$build/logs/four_state_$name.log"
+        extra=""
+        case "$args" in *rand+reset*) extra=$(echo "${FOUR_STATE_RANDOM_START:-}" | sed "s/SEED/$seed/g") ;; esac
+        start=$(date +%s.%N)
+        # shellcheck disable=SC2086
+        timeout 600 $FOUR_STATE_SIM -f "$files" --top mie_tb --seed $seed $extra $args +period_ns=$period_ns \
+            > "$log" 2>&1
+        seconds=$(echo "$(date +%s.%N) - $start" | bc)
+        judge "$log" four-state "$args (${seconds%???????} s)"
+        seed=$((seed + 1))
+    done < tb/runs.txt
+}
+
+case "$mode" in
+    verilator)  run_verilator ;;
+    four-state) run_four_state ;;
+    all)        run_verilator; run_four_state ;;
+    *)          echo "usage: tb/run.sh [verilator|four-state|all] [PATTERN]"; exit 2 ;;
+esac
+
+echo "$failures failing runs; results in $results"
+[ "$failures" -eq 0 ]
