@@ -54,11 +54,26 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_version",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=basic",
+      "+test=directed",
+      "+test=evict",
+      "+test=tamper_fill",
+      "+test=tamper_spill",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=xbar_reset +verilator+rand+reset+2",
+      "+test=reset_sweep",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 12
   },
   "spec": "doc/specification.rst",
   "model": "model/mie_model.py",

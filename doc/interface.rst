@@ -287,8 +287,8 @@ It issues one request at a time and waits for its response.
      - 1 write the node, 0 read it
    * - ``mc_tbl_req_addr``
      - out
-     - 40
-     - Byte address of the 32-byte node (bits 4:0 zero)
+     - 35
+     - Byte address bits 39:5 of the 32-byte node
    * - ``mc_tbl_req_data``
      - out
      - 256

@@ -186,10 +186,10 @@ Result port (slice to top)
      - out
      - 8
      - Controller ID
-   * - ``res_status``
+   * - ``res_fail``
      - out
-     - 2
-     - 0 OK, 1 FAIL (as at the controller port)
+     - 1
+     - 1 FAIL, 0 OK (status 1 or 0 at the controller port)
    * - ``res_tag``
      - out
      - 64
@@ -230,9 +230,10 @@ Key and configuration
 Table port (``mie_version`` to top)
 -----------------------------------
 
-``tbl_req_valid``, ``tbl_req_ready``, ``tbl_req_write``, ``tbl_req_addr[39:0]``,
+``tbl_req_valid``, ``tbl_req_ready``, ``tbl_req_write``, ``tbl_req_addr[39:5]``,
 ``tbl_req_data[255:0]``, ``tbl_rsp_valid`` and ``tbl_rsp_data[255:0]``, with the
-meaning of the ``mc_tbl_`` ports. The top puts one register stage each way
+meaning of the ``mc_tbl_`` ports. The node address leaves out bits 4:0, which
+are zero for every 32-byte node. The top puts one register stage each way
 between them and the east port.
 
 Status (``mie_version`` to top)

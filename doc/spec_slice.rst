@@ -239,7 +239,7 @@ of the tail with the stored tag and forms the result.
    :header-rows: 1
 
    * - Case
-     - ``res_status``
+     - ``res_fail``
      - ``res_tag``
    * - Write
      - 0

@@ -76,8 +76,8 @@ The walker runs on ``core_clk``, and ``core_rst_n`` is its synchronous reset.
      - 1 write the node, 0 read it
    * - ``tbl_req_addr``
      - out
-     - 40
-     - Byte address of the node (bits 4:0 zero)
+     - 35
+     - Byte address bits 39:5 of the node
    * - ``tbl_req_data``
      - out
      - 256

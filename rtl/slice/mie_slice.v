@@ -30,7 +30,7 @@ module mie_slice #(
     output wire         res_valid,
     input  wire         res_ready,
     output wire [7:0]   res_id,
-    output wire [1:0]   res_status,
+    output wire         res_fail,
     output wire [63:0]  res_tag,
     output wire         res_read,
 
@@ -259,7 +259,7 @@ module mie_slice #(
         .res_valid     (res_valid),
         .res_ready     (res_ready),
         .res_id        (res_id),
-        .res_status    (res_status),
+        .res_fail      (res_fail),
         .res_tag       (res_tag),
         .res_read      (res_read),
         .deal_credit   (deal_credit)

@@ -26,9 +26,9 @@ module mie_slice_finish (
     input  wire [63:0] done_tag,
 
     output reg         res_valid,
+    output reg         res_fail,
     input  wire        res_ready,
     output reg  [7:0]  res_id,
-    output wire [1:0]  res_status,
     output reg  [63:0] res_tag,
     output reg         res_read,
     output reg         deal_credit
@@ -73,9 +73,7 @@ module mie_slice_finish (
 
     // result port
     wire result_clk;
-    reg  res_fail;
 
-    assign res_status = {1'b0, res_fail};
 
     mie_clock_gate u_result_gate (
         .clk        (clk),

@@ -28,7 +28,7 @@ module mie_top (
     output wire         mc_tbl_req_valid,
     input  wire         mc_tbl_req_ready,
     output wire         mc_tbl_req_write,
-    output wire [39:0]  mc_tbl_req_addr,
+    output wire [39:5]  mc_tbl_req_addr,
     output wire [255:0] mc_tbl_req_data,
     input  wire         mc_tbl_rsp_valid,
     input  wire [255:0] mc_tbl_rsp_data,
@@ -158,7 +158,7 @@ module mie_top (
     wire [3:0]   res_valid;
     wire [3:0]   res_ready;
     wire [31:0]  res_id;
-    wire [7:0]   res_status;
+    wire [3:0]   res_fail;
     wire [255:0] res_tag;
     wire [3:0]   res_read;
     wire         response_read;
@@ -167,7 +167,7 @@ module mie_top (
     wire         tbl_req_valid;
     wire         tbl_req_ready;
     wire         tbl_req_write;
-    wire [39:0]  tbl_req_addr;
+    wire [39:5]  tbl_req_addr;
     wire [255:0] tbl_req_data;
     wire         tbl_rsp_valid;
     wire [255:0] tbl_rsp_data;
@@ -248,7 +248,7 @@ module mie_top (
         .res_valid       (res_valid),
         .res_ready       (res_ready),
         .res_id          (res_id),
-        .res_status      (res_status),
+        .res_fail        (res_fail),
         .res_tag         (res_tag),
         .res_read        (res_read),
         .own_valid       (own_valid),
@@ -411,7 +411,7 @@ module mie_top (
         .res_valid    (res_valid[0]),
         .res_ready    (res_ready[0]),
         .res_id       (res_id[7:0]),
-        .res_status   (res_status[1:0]),
+        .res_fail     (res_fail[0]),
         .res_tag      (res_tag[63:0]),
         .res_read     (res_read[0]),
         .key          (key),
@@ -442,7 +442,7 @@ module mie_top (
         .res_valid    (res_valid[1]),
         .res_ready    (res_ready[1]),
         .res_id       (res_id[15:8]),
-        .res_status   (res_status[3:2]),
+        .res_fail     (res_fail[1]),
         .res_tag      (res_tag[127:64]),
         .res_read     (res_read[1]),
         .key          (key),
@@ -473,7 +473,7 @@ module mie_top (
         .res_valid    (res_valid[2]),
         .res_ready    (res_ready[2]),
         .res_id       (res_id[23:16]),
-        .res_status   (res_status[5:4]),
+        .res_fail     (res_fail[2]),
         .res_tag      (res_tag[191:128]),
         .res_read     (res_read[2]),
         .key          (key),
@@ -504,7 +504,7 @@ module mie_top (
         .res_valid    (res_valid[3]),
         .res_ready    (res_ready[3]),
         .res_id       (res_id[31:24]),
-        .res_status   (res_status[7:6]),
+        .res_fail     (res_fail[3]),
         .res_tag      (res_tag[255:192]),
         .res_read     (res_read[3]),
         .key          (key),

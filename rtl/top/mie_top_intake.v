@@ -11,7 +11,7 @@ module mie_top_intake (
     input  wire         scan_en,
 
     input  wire         mc_req_valid,
-    output reg          mc_req_ready,
+    output wire         mc_req_ready,
     input  wire [1:0]   mc_req_op,
     input  wire [39:0]  mc_req_addr,
     input  wire [7:0]   mc_req_id,
@@ -55,6 +55,12 @@ module mie_top_intake (
     localparam [1:0] STATUS_OK = 2'd0;
     localparam [1:0] STATUS_RANGE = 2'd2;
     localparam [1:0] STATUS_REFUSED = 2'd3;
+
+    // The port refuses from the first cycle of a reset, one edge before the
+    // flip-flop behind it clears.
+    reg         request_ready;
+
+    assign mc_req_ready = request_ready & reset_n;
 
     reg         head_valid;
     reg         head_range;
@@ -123,13 +129,13 @@ module mie_top_intake (
         if (!reset_n) begin
             head_valid <= 1'b0;
             skid_valid <= 1'b0;
-            mc_req_ready <= 1'b0;
+            request_ready <= 1'b0;
         end else begin
             if (head_take) begin
                 head_valid <= skid_valid | accept;
             end
             skid_valid <= skid_valid_next;
-            mc_req_ready <= ~skid_valid_next & ~intake_blocked;
+            request_ready <= ~skid_valid_next & ~intake_blocked;
         end
     end
 

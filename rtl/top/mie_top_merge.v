@@ -11,7 +11,7 @@ module mie_top_merge (
     input  wire [3:0]   res_valid,
     output reg  [3:0]   res_ready,
     input  wire [31:0]  res_id,
-    input  wire [7:0]   res_status,
+    input  wire [3:0]   res_fail,
     input  wire [255:0] res_tag,
     input  wire [3:0]   res_read,
 
@@ -21,7 +21,7 @@ module mie_top_merge (
     input  wire [1:0]   own_status,
     input  wire         own_advance,
 
-    output reg          mc_rsp_valid,
+    output wire         mc_rsp_valid,
     input  wire         mc_rsp_ready,
     output reg  [7:0]   mc_rsp_id,
     output reg  [1:0]   mc_rsp_status,
@@ -43,7 +43,12 @@ module mie_top_merge (
     // Requests 0 to 3 are the slots and 4 the intake. The mask keeps the
     // requesters after the last grant, so each gets a turn.
     wire [4:0] request = {own_valid, slot_valid};
-    wire response_load = ~mc_rsp_valid | mc_rsp_ready;
+    reg response_full;
+
+    // The port offers nothing from the first cycle of a reset.
+    assign mc_rsp_valid = response_full & reset_n;
+
+    wire response_load = ~response_full | mc_rsp_ready;
     wire [4:0] masked = request & priority_mask;
     wire [4:0] candidates = (masked != 5'd0) ? masked : request;
     wire [4:0] grant = candidates & (~candidates + 5'd1);
@@ -70,7 +75,7 @@ module mie_top_merge (
         for (s = 0; s < 4; s = s + 1) begin : g_slot
             wire slot_clk;
             reg [7:0] id;
-            reg [1:0] status;
+            reg fail;
             reg [63:0] tag;
             reg read;
 
@@ -83,13 +88,13 @@ module mie_top_merge (
 
             always @(posedge slot_clk) begin
                 id <= res_id[8*s+7:8*s];
-                status <= res_status[2*s+1:2*s];
+                fail <= res_fail[s];
                 tag <= res_tag[64*s+63:64*s];
                 read <= res_read[s];
             end
 
             assign slot_id[8*s+7:8*s] = id;
-            assign slot_status[2*s+1:2*s] = status;
+            assign slot_status[2*s+1:2*s] = {1'b0, fail};
             assign slot_tag[64*s+63:64*s] = tag;
             assign slot_read[s] = read;
         end
@@ -118,14 +123,14 @@ module mie_top_merge (
     // east response register
     always @(posedge clk) begin
         if (!reset_n) begin
-            mc_rsp_valid <= 1'b0;
+            response_full <= 1'b0;
             mc_rsp_id <= 8'd0;
             mc_rsp_status <= 2'd0;
             response_advance <= 1'b0;
             response_read <= 1'b0;
             priority_mask <= 5'd0;
         end else if (response_load) begin
-            mc_rsp_valid <= |request;
+            response_full <= |request;
             mc_rsp_id <= select_id;
             mc_rsp_status <= select_status;
             response_advance <= grant[4] & own_advance;
@@ -142,6 +147,6 @@ module mie_top_merge (
         end
     end
 
-    assign busy = (slot_valid != 4'd0) | mc_rsp_valid;
+    assign busy = (slot_valid != 4'd0) | response_full;
 
 endmodule

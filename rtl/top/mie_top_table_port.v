@@ -7,23 +7,28 @@ module mie_top_table_port (
     input  wire         walker_req_valid,
     output reg          walker_req_ready,
     input  wire         walker_req_write,
-    input  wire [39:0]  walker_req_addr,
+    input  wire [39:5]  walker_req_addr,
     input  wire [255:0] walker_req_data,
     output reg          walker_rsp_valid,
     output reg  [255:0] walker_rsp_data,
 
-    output reg          mc_tbl_req_valid,
+    output wire         mc_tbl_req_valid,
     input  wire         mc_tbl_req_ready,
     output reg          mc_tbl_req_write,
-    output reg  [39:0]  mc_tbl_req_addr,
+    output reg  [39:5]  mc_tbl_req_addr,
     output reg  [255:0] mc_tbl_req_data,
     input  wire         mc_tbl_rsp_valid,
     input  wire [255:0] mc_tbl_rsp_data
 );
 
+    reg request_full;
+
+    // The port offers nothing from the first cycle of a reset.
+    assign mc_tbl_req_valid = request_full & reset_n;
+
     wire capture = walker_req_valid & walker_req_ready;
     wire forward = mc_tbl_req_valid & mc_tbl_req_ready;
-    wire full_next = capture | (mc_tbl_req_valid & ~forward);
+    wire full_next = capture | (request_full & ~forward);
 
     // request stage
     // Both ready and valid come from flops, so the stage takes a request
@@ -31,14 +36,14 @@ module mie_top_table_port (
     // lost half rate costs nothing.
     always @(posedge clk) begin
         if (!reset_n) begin
-            mc_tbl_req_valid <= 1'b0;
+            request_full <= 1'b0;
             walker_req_ready <= 1'b0;
             mc_tbl_req_write <= 1'b0;
         end else begin
             if (capture) begin
                 mc_tbl_req_write <= walker_req_write;
             end
-            mc_tbl_req_valid <= full_next;
+            request_full <= full_next;
             walker_req_ready <= ~full_next;
         end
     end

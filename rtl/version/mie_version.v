@@ -26,7 +26,7 @@ module mie_version (
     output wire         tbl_req_valid,
     input  wire         tbl_req_ready,
     output wire         tbl_req_write,
-    output wire [39:0]  tbl_req_addr,
+    output wire [39:5]  tbl_req_addr,
     output wire [255:0] tbl_req_data,
     input  wire         tbl_rsp_valid,
     input  wire [255:0] tbl_rsp_data,
@@ -116,6 +116,7 @@ module mie_version (
     reg        table_hit;
     reg [2:0]  table_index;
     reg [3:0]  way_pending;
+    reg        set_waiting;
 
     wire [ENTRIES*ENTRIES-1:0] older_than;
     wire [ENTRIES-1:0]         fill_ready;
@@ -371,6 +372,7 @@ module mie_version (
         table_hit = 1'b0;
         table_index = 3'd0;
         way_pending = 4'd0;
+        set_waiting = 1'b0;
         for (i = 0; i < ENTRIES; i = i + 1) begin
             if (entry_valid[i] && entry_region[i] == s2_region) begin
                 table_hit = 1'b1;
@@ -378,6 +380,9 @@ module mie_version (
             end
             if (entry_valid[i] && entry_has_way[i] && entry_region[i][8:0] == s2_region[8:0]) begin
                 way_pending[entry_way[i]] = 1'b1;
+            end
+            if (entry_valid[i] && !entry_has_way[i] && entry_region[i][8:0] == s2_region[8:0]) begin
+                set_waiting = 1'b1;
             end
         end
     end
@@ -437,7 +442,9 @@ module mie_version (
                          free_way[2] ? 2'd2 :
                          2'd3;
     assign victim = (|free_way) ? free_victim : lru_victim;
-    assign take_way = (new_miss | (s2_retry & ~entry_has_way[s2_entry])) & victim_found;
+    // A new miss never overtakes a miss of its set that already waits for a
+    // way, or a stream of misses could keep the waiting one out forever.
+    assign take_way = ((new_miss & ~set_waiting) | (s2_retry & ~entry_has_way[s2_entry])) & victim_found;
     assign victim_spill = take_way & way_valid[victim] & way_dirty[victim] & ~integrity;
 
     // Pseudo-LRU update: point away from the way just used
@@ -526,7 +533,7 @@ module mie_version (
                 if (new_miss && free_entry == i[2:0]) begin
                     entry_valid[i] <= 1'b1;
                     entry_region[i] <= s2_region;
-                    entry_has_way[i] <= victim_found;
+                    entry_has_way[i] <= take_way;
                     entry_way[i] <= victim;
                     entry_handle0[i] <= handle_low;
                     entry_handle1[i] <= handle_high;

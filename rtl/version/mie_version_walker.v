@@ -21,7 +21,7 @@ module mie_version_walker (
     output reg          tbl_req_valid,
     input  wire         tbl_req_ready,
     output reg          tbl_req_write,
-    output wire [39:0]  tbl_req_addr,
+    output wire [39:5]  tbl_req_addr,
     output wire [255:0] tbl_req_data,
     input  wire         tbl_rsp_valid,
     input  wire [255:0] tbl_rsp_data
@@ -94,7 +94,7 @@ module mie_version_walker (
     assign done_spill = spill;
     assign done_region = region;
     assign done_version = version;
-    assign tbl_req_addr = {node_address, 5'd0};
+    assign tbl_req_addr = node_address;
     assign tbl_req_data = node;
 
     // Node number and path word of the next level
