@@ -303,7 +303,11 @@ It issues one request at a time and waits for its response.
      - Node contents for a read; ignored for a write
 
 Every request, read or write, gets exactly one response, after any number of
-cycles. A response that arrives with no request outstanding is ignored.
+cycles. A response that arrives with no request outstanding is ignored. A
+core reset abandons an outstanding request, so the controller must reset or
+drain its side of this port together with ``core_rst_n``: a response to the
+old request that arrived after the engine is armed again would be taken as
+the answer to a new read and set a false integrity error.
 
 Table layout
 ~~~~~~~~~~~~

@@ -275,9 +275,12 @@ Decisions the models rely on:
   lookup of a region that waits without a way joins it and takes no way.
 - A fill is queued for the walker only when its miss holds a way, so every
   fetched version has a way to go to.
-- A retried miss counts as a lookup in flight but is not held back by the
-  free-entry rule. It already owns its entry, and at these sizes it never
-  needs a spill-queue entry that another miss has taken.
+- A retried miss counts as a lookup in flight. It already owns its
+  miss-table entry, so it needs no free entry there, but it may evict a dirty
+  way. At the models' sizes it never needs a spill-queue entry that another
+  miss has taken. At full size it can, so the RTL injects a retry only while
+  the spill queue has more free entries than the lookups already committed
+  (Version partition).
 - An advance of a missing region is answered when it is decided, without
   waiting for the fill, and counts as a lookup in flight. The fill answers
   group i with v + i, and the install writes v plus the number of advances,

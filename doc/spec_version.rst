@@ -230,7 +230,12 @@ reused before the slices have seen its fill answer.
 A miss that has no way is retried when an install frees a way of its set,
 oldest entry first. The retry is injected into stage 1 like an internal
 lookup, chooses a victim again, and may queue a spill, so it counts as a lookup
-in flight for the free-entry rule.
+in flight for the free-entry rule. It is injected only while the spill queue
+has more free entries than the lookups already committed, so its spill never
+takes an entry that a lookup in flight was promised. A new miss whose set
+already has a miss waiting for a way waits too, without a way, so freed ways
+go to the waiting misses in age order and a stream of new misses can't keep
+an older one out.
 
 Advances
 --------
