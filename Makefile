@@ -18,3 +18,12 @@ help:
 	@echo "  make abstract-LEVEL       LEF and Liberty views of a partition for the top"
 	@echo "  make flow-ci              the slice through its checks, and the floorplan check on a faulty DEF"
 	@echo "  make test-place-check     the placement check on an SDC line that names nothing"
+	@echo "Synthesis and equivalence: make synth-LEVEL, make eqcheck-LEVEL"
+	@echo "Testbench: make bench (Verilator and four-state), make model-test, make vectors"
+	@echo "Protocol models: make model (outside CI)"
+	@echo "Checks of every landing: make ci"
+
+# checks of every landing; the last line counts passed and failed steps
+.PHONY: ci
+ci:
+	scripts/ci.sh
