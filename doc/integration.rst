@@ -9,29 +9,13 @@ own power grid on M8 and M9 and signals on M1 to M7.
 Views
 -----
 
-``make handoff`` builds the views of both revisions (the base revision and the
-ECO revision) under ``build/handoff/``. The GPU top uses the LEF abstract, the
-Liberty models (slow, typical and fast) and the SDC. The GDS, the gate netlist
-and the SPEF are for the chip's merge, equivalence and sign-off.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Contents
-   * - LEF
-     - outline, pins on their edges, routing and power obstructions
-   * - Liberty
-     - one file a corner, written from the routed block with its own
-       parasitics, each in a session of its own
-   * - netlist
-     - the routed netlist with the partitions as instances
-   * - SPEF
-     - the top's parasitics, and one file for each partition
-   * - SDC
-     - the functional and shift constraints of the top
-   * - GDS
-     - the merged layout, partitions included
+The GPU top uses the block's LEF abstract, its Liberty models (slow, typical
+and fast) and its SDC. The GDS, the gate netlist and the SPEF are for the
+chip's merge, equivalence and sign-off. They are written from the routed
+layout, one Liberty corner per session so that each view keeps its own
+clock-to-output times. The layout is placed but not yet routed, so the only
+views written so far are the partitions' placement-stage LEF and Liberty,
+which the top uses as estimates.
 
 Placement and pins
 ------------------

@@ -36,6 +36,12 @@ load_ff = 5
 name = "fakeram_256x128"
 model = ["sim/models/fakeram_256x128.v"]
 
+# The version partition is tested where it stands in the top's bench, which
+# also builds the slices and their SRAMs.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
