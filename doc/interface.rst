@@ -333,7 +333,11 @@ spill reads the same ten nodes once, leaf to top, checks each, writes each
 node back with the new version or the new child MAC, and writes the new root
 only if the old top node matched the root. Any failed check sets the integrity
 error (``STATUS.INTEGRITY``), after which the walker stops, every waiting and
-later read fails, and every new request is refused, until a core reset.
+later read fails, and every new request is refused, until a core reset. In
+detail: a read or write whose result leaves its slice from the second cycle
+after the error is set gets FAIL with a zero tag, whether it was waiting for a
+fill or already running. An advance already accepted gets its normal OK.
+Every request accepted after the error is set gets REFUSED.
 
 Crossbar stages (``xb_in``, ``xb_out``, ``xbar_clk``)
 ----------------------------------------------------
@@ -450,7 +454,8 @@ Registers
      - ``TBL_BASE_HI``
      - RW
      - 0
-     - Table base address bits 39:32 in bits 7:0. SLVERR while enabled.
+     - Table base address bits 39:32 in bits 7:0, other bits read 0. SLVERR
+       while enabled.
    * - 0x040
      - ``CNT_WRITES``
      - RO
