@@ -245,8 +245,19 @@ Where requests meet on one resource:
 - Two advances of one region: both apply, in order. At most two advances of a
   region that is not cached wait for its version; a third stalls the intake
   until the fill has come back.
-- Requests to regions that share a cache set or a tree node: no effect on
-  results, only on latency.
+- Requests to regions that share a cache set: no effect on results, only on
+  latency. A set holds four regions, so a fifth region's request waits until a
+  way is free, behind any earlier request of the set that is already waiting.
+- Requests that miss on one region while its fill is outstanding: each gets
+  the version in effect at its acceptance (so after an advance, the later
+  requests get the advanced version), and their responses may leave in any
+  order.
+- A region evicted while dirty and requested again (fill against spill): the
+  request waits until the region's version has been written to the table, and
+  then gets that version. It never sees the table's older value.
+- Regions that share a tree node: the walker does one table operation at a
+  time, each reading the nodes as the operations before it left them, so no
+  result depends on how their fills and spills interleave, only the latency.
 - Key write against traffic: the key is refused while ``CTRL.ENABLE`` is 1, and
   the engine uses the key captured when it was armed.
 
