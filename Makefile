@@ -6,6 +6,7 @@
 -include tools/flow.mk
 -include murphi/model.mk
 -include tb/bench.mk
+-include checks/checks.mk
 
 .PHONY: help
 help:
@@ -21,6 +22,8 @@ help:
 	@echo "Synthesis and equivalence: make synth-LEVEL, make eqcheck-LEVEL"
 	@echo "Testbench: make bench (Verilator and four-state), make model-test, make vectors"
 	@echo "Protocol models: make model (outside CI)"
+	@echo "Own checks (scan shift, reset from X, SLVT, utilization, channels, clocks, flat timing): make checks"
+	@echo "The same checks on bad inputs, each of which must fail: make test-checks"
 	@echo "Checks of every landing: make ci"
 
 # checks of every landing; the last line counts passed and failed steps

@@ -1,0 +1,75 @@
+# Flat setup and hold of the top with every partition copy, one mode and corner a session
+
+proc fail {text} {
+  puts "FAIL: flat $::mode $::corner: $text"
+  exit 1
+}
+
+set mode [expr {[info exists ::env(CHECKS_MODE)] ? $::env(CHECKS_MODE) : "mode"}]
+set corner [expr {[info exists ::env(CHECKS_CORNER)] ? $::env(CHECKS_CORNER) : "corner"}]
+foreach name {CHECKS_TOP CHECKS_LIBS CHECKS_NETLISTS CHECKS_SPEF CHECKS_SDC CHECKS_REPORT} {
+  if {![info exists ::env($name)] || $::env($name) == ""} {
+    fail "$name is not set"
+  }
+}
+
+# CHECKS_SPEF holds the top's parasitics first, then INSTANCE=FILE for
+# each partition copy.
+set top_spef [lindex $::env(CHECKS_SPEF) 0]
+set copies {}
+foreach item [lrange $::env(CHECKS_SPEF) 1 end] {
+  lappend copies [split $item =]
+}
+set inputs [concat $::env(CHECKS_LIBS) $::env(CHECKS_NETLISTS) $top_spef $::env(CHECKS_SDC)]
+foreach copy $copies {
+  lappend inputs [lindex $copy 1]
+}
+set missing {}
+foreach path $inputs {
+  if {![file exists $path]} {
+    lappend missing $path
+  }
+}
+if {[llength $missing] > 0} {
+  fail "no routed layout to time yet, missing [join [lsort -unique $missing] {, }]"
+}
+
+# design
+foreach path $::env(CHECKS_LIBS) {
+  read_liberty $path
+}
+foreach path $::env(CHECKS_NETLISTS) {
+  read_verilog $path
+}
+link_design $::env(CHECKS_TOP)
+
+# parasitics
+read_spef $top_spef
+foreach copy $copies {
+  lassign $copy instance path
+  read_spef -path $instance $path
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(CHECKS_SDC)
+set_propagated_clock [all_clocks]
+
+# report
+report_checks -path_delay max -group_path_count 10 > $::env(CHECKS_REPORT)
+report_checks -path_delay min -group_path_count 10 >> $::env(CHECKS_REPORT)
+report_clock_latency >> $::env(CHECKS_REPORT)
+
+set failures 0
+foreach {check option} {setup -max hold -min} {
+  set worst [worst_slack $option]
+  set total [total_negative_slack $option]
+  if {$worst == "" || [string is double -strict $worst] == 0} {
+    puts "FAIL: flat $mode $corner: no $check slack was found"
+    incr failures
+    continue
+  }
+  set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
+  incr failures [expr {$worst < 0}]
+  puts [format "%s: flat %s %s: worst %s slack %.1f ps, total negative %.1f ps" $verdict $mode $corner $check $worst $total]
+}
+exit [expr {$failures > 0}]

@@ -1,0 +1,274 @@
+Own checks
+==========
+
+Sign-off judges most of what a level must meet, but a few targets of the plan
+lie outside its checks: whether every scan chain shifts, whether the top comes
+out of reset with known control outputs, the share of SLVT cells, the
+utilization and channel widths of the floorplan, the clock insertion delay of
+each level and the timing of the whole block flat across its levels. These
+checks cover exactly those. None of them repeats a check that sign-off makes.
+
+Each check is a make target in ``checks/checks.mk``. It prints one ``PASS`` or
+``FAIL`` line per item and exits non-zero on any ``FAIL``. A check that can't
+run fails as well: a missing file or tool, a crash, an unread log or a log
+without a result all end in a ``FAIL`` line, never in a pass. ``make checks``
+runs them all, and ``make test-checks`` runs each check on its bad input (see
+below). Work files go to ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measures
+     - Limit
+   * - ``check-scan-LEVEL``
+     - Shift of a random pattern through every chain of the level's placed
+       netlist, in four-state simulation
+     - Every chain shifts the pattern out after exactly as many cycles as it
+       has flops, with the inversion that its wiring gives
+   * - ``check-reset-x``
+     - Control outputs of ``mie_top`` after all three resets, from an all-X
+       start
+     - Known from the release of the resets through 200 idle cycles
+   * - ``check-vt-LEVEL``
+     - Share of SLVT cells among the standard cells of the layout
+     - At most 32%
+   * - ``check-util-mie_slice``, ``check-util-mie_version``
+     - Utilization as the Floorplan document (Sizing) defines it
+     - 54% and 52%, each within 1 point
+   * - ``check-channels``
+     - Width of each channel between the blocks of the top
+     - At most 12 um
+   * - ``check-clocks-LEVEL``
+     - Clock insertion delay at the slow and fast corners, after the clock
+       tree
+     - A target per clock, not stated yet
+   * - ``check-flat-timing``
+     - Setup and hold of the top flat, with all five partition copies, in both
+       modes at both corners
+     - No negative slack
+
+Scan shift
+----------
+
+The netlist is written from the level's placed database (the routed one once
+it exists), so it holds the scan flops and the chains as the flow stitched
+them. ``checks/scan_chains.py`` builds a bench around it with ``scan_en`` and
+``test_mode`` at 1, every clock port on one 10 ns clock and the resets
+inactive. Each cycle it drives a random bit into every ``scan_in`` of the
+level's chains and records every ``scan_out``. The simulation runs from X with
+the kit's cell models, so a chain's output stays unknown until the first bit
+arrives. The kit only ships RVT models, so the bench wraps each LVT and SLVT
+cell around its RVT twin, and the SRAMs take the project's own models. At the
+top the partitions are replaced by blocks whose outputs are unknown, so a
+chain of the top that ran through a partition would also show up as unknown.
+
+The verdict looks for the delay at which the output repeats the input, bit for
+bit and to the last cycle, either straight or inverted. That delay must equal
+the number of scan flops that the netlist clocks from the chain's clock root
+(spare flops aside), and the inversion must match the parity of flops and
+inverters on the wired path. The ``SDFH`` flops have only ``QN``, so every
+stage inverts. For example, the slice's chain of 6,456 flops passes through 38
+inverters that repair added, and comes out straight.
+
+.. list-table:: Chains and clock roots
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Clock root
+   * - ``mie_slice``, ``mie_version``
+     - ``scan_in``, ``scan_out``
+     - ``core_clk``
+   * - ``mie_top``
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``core_clk``
+   * - ``mie_top``
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``u_clocks.u_clock_mux.u_cell``
+   * - ``mie_top``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``xbar_clk``
+
+A chain that is cut, shorter or longer than its flop count, or whose output
+stays unknown, fails. So does a plain flop left in the netlist, or a scan flop
+whose clock belongs to no chain.
+
+Reset from X
+------------
+
+``checks/reset_x_bench.sv`` runs the RTL of ``mie_top`` (the files that
+``design.json`` lists, with the project's SRAM and cell models) in the
+four-state simulator from its default all-X start. Every input other than the
+clocks and resets is held at 0. The resets are applied for the minimum lengths
+of the Interface document (Clocks and resets): ``core_rst_n`` and
+``xbar_rst_n`` for 8 cycles of their clocks from time 0, and ``reg_rst_n``
+until ``reg_clk_out`` has made 8 rising edges after the core reset ends. From
+the moment the last reset is released, the bench samples the control outputs
+on every edge of ``core_clk`` and ``xbar_clk`` for 200 core cycles. The
+outputs are ``reg_clk_out``, ``mc_req_ready``, ``mc_rsp_valid``,
+``mc_tbl_req_valid``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
+``axi_arready`` and ``axi_rvalid``. The scan outputs are left out. One
+unknown sample of an output fails it.
+
+Threshold voltage, utilization and channels
+-------------------------------------------
+
+``checks/layout_figures.py`` reads the level's DEF (the routed one once the
+flow writes it, else the placed one).
+
+The SLVT share is the number of cells whose master ends in ``_SL`` over all
+standard cells, tap, filler and decap cells aside. It is counted at every
+level, the top without its partitions.
+
+Utilization follows the Floorplan document (Sizing): the synthesized netlist's
+cell area with every plain flop counted at the size of its scan twin, the hold
+allowance of five ``BUFx2`` cells per SRAM input, and the SRAM area, all over
+the core area. The core is the outline of the DEF's rows. The figure after
+placement (placed standard cells and macros over the same core) is printed for
+reference and is not judged.
+
+Channels are the gaps in y between the five blocks of the top, taken from
+their positions in the top's DEF and their heights in the partitions' own
+DEFs. Two blocks that don't share a column, or a block count other than five,
+fail.
+
+Clock insertion delay
+---------------------
+
+``checks/clock_tree.tcl`` reads a level's clock tree database (the routed one,
+else the one after clock tree synthesis), the slow and fast libraries (at the
+top, the partitions' views), the functional SDC and, when given, the extracted
+parasitics of each corner. It reports for every clock the earliest and latest
+arrival at its register clock pins, SRAMs included, and fails where the latest
+exceeds the clock's target. The targets are given per level as ``NAME=PS`` in
+``CHECKS_LATENCY_TARGETS_LEVEL``. The Floorplan document states no insertion
+delay target for any level yet, so every clock fails with "no target is
+stated" until they are derived there. A database without tree buffers fails
+with "no clock tree".
+
+Skew within a level and the skew of the port registers are sign-off's
+(``clocks``), and are not checked here. Skew across the levels shows in the
+flat timing run, whose report ends with the clock latency over all registers
+of the block.
+
+Flat timing
+-----------
+
+Sign-off times each level alone, the top against its partitions' views. The
+flat run times the top with every partition copy as netlist and parasitics,
+so that paths across a partition edge see the real clock arrival at both
+ends. ``checks/flat_timing.tcl`` runs once for each mode (``func`` and
+``shift``) and corner (``slow`` and ``fast``), in a session of its own. It
+reads the cell libraries and both SRAM libraries of the corner, the final
+netlists that the sign-off run of each level writes
+(``build/signoff/LEVEL/layout/final.v``), links ``mie_top``, and reads that
+run's parasitics of the corner (``build/signoff/LEVEL/parasitics/SS.spef`` or
+``FF.spef``), the top's plainly and each partition's once for each copy with
+``read_spef -path`` (``u_slice0`` to ``u_slice3``, ``u_version``). Then it
+reads the mode's SDC of the top with propagated clocks and prints the worst
+and total negative setup and hold slack. The paths are written to
+``build/checks/flat/MODE_CORNER/paths.rpt``.
+
+To run it, each level must first pass a whole sign-off run, so that its
+final netlist and parasitics exist, and then ``make check-flat-timing``. Until
+the layouts are routed it fails with "no routed layout to time yet" and the
+list of missing files.
+
+Bad inputs
+----------
+
+Each check was seen to fail on a bad input, on the same builds as the
+results below. The inputs are made afresh by
+the generators in ``tests/cases/checks_NAME/``, and ``make test-checks``
+passes only if every check fails on its input with the expected line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bad input
+     - Line seen
+   * - ``scan_cut``
+     - Slice netlist with the scan input of its middle flop tied low
+     - ``FAIL: mie_slice: chain scan_in to scan_out: the pattern never came
+       out whole (4281 of 6656 cycles unknown at the output), 6456 flops
+       expected``
+   * - ``scan_short``
+     - Top netlist in which one flop of chain 6 is passed by
+     - ``FAIL: mie_top: chain scan_in[6] to scan_out[6]: shifts through 254
+       flops, not inverted, shorter than its 255 flops, ...``
+   * - ``reset_x``
+     - RTL copy in which ``response_full``, behind ``mc_rsp_valid``, has no
+       reset
+     - ``FAIL: mc_rsp_valid unknown at 842 samples, first at 24.600 ns``
+   * - ``vt``
+     - Slice DEF with every second RVT or LVT cell made SLVT
+     - ``FAIL: mie_slice: SLVT share 50.2% of 24388 cells ..., limit 32%``
+   * - ``util``
+     - Slice netlist with every fourth cell doubled
+     - ``FAIL: mie_slice: utilization 64.1% from the synthesized netlist,
+       target 54% within 1 point``
+   * - ``channels``
+     - Top DEF with ``u_slice1`` moved 2.70 um south
+     - ``FAIL: channel between u_slice1 and u_version: 14.04 um (y 141.48 to
+       155.52), limit 12 um``
+   * - ``clocks``
+     - Copy of the slice's placed database
+     - ``FAIL: mie_slice: no clock tree in placed.odb``
+   * - ``flat_timing``
+     - Synthesized netlists with no parasitics
+     - ``FAIL: flat func slow: no routed layout to time yet, missing ...``
+
+The cases for the clock and flat timing checks only show that a missing tree
+or missing parasitics fail. Their measuring part has run only on databases
+without extracted parasitics so far.
+
+Results
+-------
+
+From ``make checks`` on the placed databases in the build folder, with the
+repository at commit ``b63945f``, and on the slice's database after clock tree
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``mie_slice``
+     - ``mie_version``
+     - ``mie_top``
+   * - Scan shift
+     - PASS, 6,456 flops
+     - PASS, 4,607 flops
+     - PASS, 2,979, 255 and 578 flops
+   * - SLVT share
+     - PASS, 0.4%
+     - PASS, 3.9%
+     - PASS, 9.8%
+   * - Utilization, synthesized (placed)
+     - PASS, 54.4% (54.8%)
+     - PASS, 51.7% (51.3%)
+     -
+   * - Channels
+     -
+     -
+     - PASS, 7.02, 11.34, 9.99 and 7.02 um
+   * - Clock insertion delay
+     - FAIL, 229.7 to 314.1 ps slow and 122.7 to 167.2 ps fast, no target
+       stated
+     - FAIL, no clock tree
+     - FAIL, no clock tree
+   * - Reset from X
+     -
+     -
+     - PASS, all nine outputs known
+   * - Flat timing
+     -
+     -
+     - FAIL, no routed layout
+
+The slice's insertion delay comes from estimated wires, not extracted ones.
+The version partition counts 4,607 flops on its chain where the Floorplan
+document's table of chains gives 4,579, and the top's core chain 2,979 where
+it gives 2,988.
