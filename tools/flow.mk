@@ -14,8 +14,9 @@ FLOW_RESULTS     = $(FLOW_BUILD_ROOT)/$1/results/asap7/$1/base
 FLOW_STAMPS      = $(FLOW_BUILD_ROOT)/$1/stamps
 
 # DFFHQx4 has no scan twin, and the platform config overwrites this list
-# unless it is given on make's command line.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# unless it is given on make's command line. Repair may size the SDFH flops
+# that the scan swap puts in, but never picks another kind of scan flop.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 # The stock Makefile decides by file dates; every call here goes to its do-
 # targets, and the stamps below decide by content instead.
@@ -28,10 +29,11 @@ FLOW_NETLIST         = $(FLOW_BUILD_ROOT)/$1/synth/$1.v
 FLOW_SDC             = $(FLOW_SDC_DIR)/$1.func.sdc
 FLOW_VIEW_LEFS       = $(if $(filter mie_top,$1),$(foreach part,$(FLOW_PARTITIONS),--lef $(call FLOW_RESULTS,$(part))/$(part).lef))
 FLOW_ABSTRACTS       = $(if $(filter mie_top,$1),$(foreach part,$(FLOW_PARTITIONS),$(call FLOW_STAMPS,$(part))/abstract))
-FLOW_IMPORT_INPUTS   = $(call FLOW_NETLIST,$1) $(call FLOW_SDC,$1) $(FLOW_ROOT)/flow/$1/config.mk $(call FLOW_ABSTRACTS,$1)
+FLOW_IMPORT_INPUTS   = $(call FLOW_NETLIST,$1) $(sort $(wildcard $(FLOW_SDC_DIR)/*.sdc)) $(FLOW_ROOT)/flow/$1/config.mk \
+                       $(call FLOW_ABSTRACTS,$1)
 FLOW_FLOOR_INPUTS    = $(call FLOW_STAMPS,$1)/import $(FLOW_ROOT)/flow/$1/config.mk $(FLOW_ROOT)/flow/$1/plan.tcl \
                        $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_swap.tcl macros.tcl pdn.tcl)
-FLOW_PLACE_INPUTS    = $(call FLOW_STAMPS,$1)/floorplan $(addprefix $(FLOW_ROOT)/flow/scripts/,pins.tcl scan_stitch.tcl)
+FLOW_PLACE_INPUTS    = $(call FLOW_STAMPS,$1)/floorplan $(addprefix $(FLOW_ROOT)/flow/scripts/,pins.tcl scan_stitch.tcl net_layers.tcl spares.tcl write_def.tcl dont_use.tcl)
 FLOW_CHECK_INPUTS    = $(call FLOW_STAMPS,$1)/place $(FLOW_ROOT)/flow/scripts/check_place.tcl \
                        $(FLOW_ROOT)/scripts/check_floorplan.py
 FLOW_ABSTRACT_INPUTS = $(call FLOW_STAMPS,$1)/place
@@ -57,7 +59,7 @@ FORCE:
 
 # The SDC sources its neighbours relative to itself, so the flow's copy only
 # sources it where it stands.
-$(FLOW_BUILD_ROOT)/%/stamps/import: FORCE
+$(FLOW_BUILD_ROOT)/%/stamps/import: synth-% FORCE
 	$(call flow_if_changed,$@,$(call FLOW_IMPORT_INPUTS,$*), \
 	  mkdir -p $(call FLOW_RESULTS,$*) $(call FLOW_BUILD,$*)/logs && \
 	  cp $(call FLOW_NETLIST,$*) $(call FLOW_RESULTS,$*)/1_2_yosys.v && \
@@ -80,8 +82,10 @@ $(FLOW_BUILD_ROOT)/%/stamps/place: $(FLOW_BUILD_ROOT)/%/stamps/floorplan FORCE
 	  $(call FLOW_WRITE_DEF,$*,3_place))
 
 # Placement checks: constraints, macros, supplies and timing in laypnr, then
-# the floorplan and scan targets on the DEF. An SDC line that matches nothing
-# only warns in the tool, so its messages are searched for here.
+# the floorplan and scan targets on the DEF. An SDC line that matches nothing,
+# and an exception that a stage drops because its pins were made anew, only
+# warn in the tool, so their messages are searched for here. The scan swap in
+# the floorplan drops some and reads the SDC again, so its log is left out.
 FLOW_CHECK_LOG = $(call FLOW_BUILD,$1)/logs/asap7/$1/base/3_check.log
 
 $(FLOW_BUILD_ROOT)/%/stamps/check: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
@@ -92,9 +96,20 @@ $(FLOW_BUILD_ROOT)/%/stamps/check: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
 	  status=$$?; cat $(call FLOW_BUILD,$*)/place_checks.rpt; \
 	  if grep -E "STA-[0-9]+.*(not found|does nothing)" $(call FLOW_CHECK_LOG,$*); then \
 	    echo "FAIL: a constraint of $* matches nothing"; status=1; fi; \
+	  if ls $(call FLOW_BUILD,$*)/logs/asap7/$*/base/[23]_*.log | grep -v 2_1_floorplan | xargs grep -E "STA-3294"; then \
+	    echo "FAIL: a stage of $* dropped a constraint"; status=1; fi; \
 	  $(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level $* --root $(FLOW_ROOT) $(call FLOW_VIEW_LEFS,$*) \
 	    --def $(call FLOW_RESULTS,$*)/3_place.def --netlist $(call FLOW_NETLIST,$*) && \
 	  [ $$status -eq 0 ])
+
+# Clock tree from the placement, then its skew, latency and slack.
+$(FLOW_BUILD_ROOT)/%/stamps/cts: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
+	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/place $(addprefix $(FLOW_ROOT)/flow/scripts/,cts_pre.tcl cts_post.tcl report_cts.tcl), \
+	  $(call FLOW_ORFS,$*) do-4_1_cts do-4_cts && \
+	  $(call FLOW_WRITE_DEF,$*,4_cts) && \
+	  $(call FLOW_ORFS,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_cts.tcl RUN_LOG_NAME_STEM=4_report \
+	    REPORT_FILE=$(call FLOW_BUILD,$*)/cts.rpt > /dev/null && \
+	  cat $(call FLOW_BUILD,$*)/cts.rpt)
 
 $(FLOW_BUILD_ROOT)/%/stamps/image: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
 	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/place $(FLOW_ROOT)/flow/scripts/place_image.py, \
@@ -122,16 +137,35 @@ $(FLOW_BUILD_ROOT)/%/stamps/abstract: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
 	  $(call FLOW_ORFS,$*) ABSTRACT_SOURCE=3_abstract CORNERS=fast do-generate_abstract > /dev/null && \
 	  ls -l $(call FLOW_RESULTS,$*)/$*.lef $(call FLOW_RESULTS,$*)/$*_slow.lib $(call FLOW_RESULTS,$*)/$*_fast.lib)
 
+# Early sign-off of a level on its placed DEF: constraints and taps at every
+# mode and corner, with ideal clocks. Its best verdict is PARTIAL, so the
+# target passes when lock, sdc, constrained and exceptions all pass.
+SIGNOFF ?= signoff
+FLOW_EARLY_OUT = $(FLOW_BUILD_ROOT)/signoff/$*.early
+
+.PHONY: $(addprefix early-,$(FLOW_LEVELS))
+$(addprefix early-,$(FLOW_LEVELS)): early-%: $(FLOW_BUILD_ROOT)/%/stamps/place
+	@mkdir -p $(FLOW_BUILD_ROOT)/signoff
+	@cd $(FLOW_ROOT) && $(SIGNOFF) run signoff/$*.toml --early $(call FLOW_RESULTS,$*)/3_place.def \
+	  --out $(FLOW_EARLY_OUT) > $(FLOW_EARLY_OUT).log 2>&1; \
+	  grep -E "^(PASS|FAIL|ERROR|SKIP)|^ +(fail|error)|^SIGNOFF" $(FLOW_EARLY_OUT).log; \
+	  for check in lock sdc constrained exceptions; do \
+	    grep -q "^PASS  $$check " $(FLOW_EARLY_OUT).log || { echo "early-$*: $$check did not pass"; exit 1; }; \
+	  done
+
 # The top reads the partitions' views.
 $(call FLOW_STAMPS,mie_top)/import: $(foreach part,$(FLOW_PARTITIONS),$(call FLOW_STAMPS,$(part))/abstract)
 
 # stage targets per level: make place-mie_slice and so on
-$(foreach level,$(FLOW_LEVELS),$(foreach stage,import floorplan place check image abstract groute, \
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,import floorplan place check image abstract groute cts, \
   $(eval .PHONY: $(stage)-$(level)) \
   $(eval $(stage)-$(level): $(call FLOW_STAMPS,$(level))/$(stage))))
 
 .PHONY: flow-ci clean-flow
-flow-ci: check-mie_slice test-floorplan-check
+flow-ci: check-mie_slice test-floorplan-check test-place-faults
+
+.PHONY: test-place-faults
+test-place-faults: test-fault-unconnected_supply test-fault-illegal_macro_position test-fault-stray_scan_enable
 
 clean-flow:
 	rm -rf $(foreach level,$(FLOW_LEVELS),$(call FLOW_BUILD,$(level))/results $(call FLOW_BUILD,$(level))/logs \
@@ -149,3 +183,29 @@ test-floorplan-check: $(call FLOW_STAMPS,mie_slice)/place
 .PHONY: test-place-check
 test-place-check:
 	sh $(FLOW_ROOT)/tests/cases/sdc_matches_nothing/make_case.sh $(FLOW_ROOT) $(FLOW_BUILD_ROOT)/tests/sdc_matches_nothing
+
+# Both placement checks on a faulty copy of the slice's placement: the case's
+# fault.tcl edits the database, and every line of its expected.txt must come
+# out of the checks, each line prefixed with the check's name, "place" or
+# "floorplan". A check that fails also prints "NAME: failed".
+FLOW_FAULT_WORK = $(FLOW_BUILD_ROOT)/tests/$*
+FLOW_FAULT_RESULTS = $(FLOW_FAULT_WORK)/results/asap7/mie_slice/base
+
+.PHONY: test-fault-%
+test-fault-%: $(call FLOW_STAMPS,mie_slice)/place
+	@rm -rf $(FLOW_FAULT_WORK) && mkdir -p $(FLOW_FAULT_RESULTS)
+	@cp $(call FLOW_RESULTS,mie_slice)/3_place.odb $(call FLOW_RESULTS,mie_slice)/1_2_yosys.sdc $(FLOW_FAULT_RESULTS)/
+	@$(call FLOW_ORFS,mie_slice) WORK_HOME=$(FLOW_FAULT_WORK) run RUN_SCRIPT=$(FLOW_ROOT)/tests/cases/$*/fault.tcl \
+	  RUN_LOG_NAME_STEM=fault > $(FLOW_FAULT_WORK)/fault.log 2>&1 || { tail $(FLOW_FAULT_WORK)/fault.log; exit 1; }
+	@$(call FLOW_ORFS,mie_slice) WORK_HOME=$(FLOW_FAULT_WORK) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/check_place.tcl \
+	  RUN_LOG_NAME_STEM=3_check REPORT_FILE=$(FLOW_FAULT_WORK)/place.rpt > $(FLOW_FAULT_WORK)/check_place.log 2>&1 \
+	  || echo failed >> $(FLOW_FAULT_WORK)/place.rpt
+	@$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level mie_slice --root $(FLOW_ROOT) \
+	  --def $(FLOW_FAULT_RESULTS)/3_place.def --netlist $(call FLOW_NETLIST,mie_slice) > $(FLOW_FAULT_WORK)/floorplan.rpt \
+	  || echo failed >> $(FLOW_FAULT_WORK)/floorplan.rpt
+	@{ sed 's/^/place: /' $(FLOW_FAULT_WORK)/place.rpt; sed 's/^/floorplan: /' $(FLOW_FAULT_WORK)/floorplan.rpt; } \
+	  > $(FLOW_FAULT_WORK)/checks.rpt
+	@grep -E "FAIL|failed" $(FLOW_FAULT_WORK)/checks.rpt || true
+	@missing=$$(grep -v -F -x -f $(FLOW_FAULT_WORK)/checks.rpt $(FLOW_ROOT)/tests/cases/$*/expected.txt); \
+	  if [ -n "$$missing" ]; then echo "case $*: the checks did not report: $$missing"; exit 1; fi
+	@echo "case $*: the checks rejected the faulty placement, as they must"

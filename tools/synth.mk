@@ -26,9 +26,9 @@ SYNTH_RTL_mie_top = $(sort $(wildcard rtl/common/*.v rtl/slice/*.v rtl/version/*
 SYNTH_BLACKBOXES_mie_top = mie_slice mie_version
 
 # constraints read by synthesis
-SYNTH_SDC_mie_slice = constraints/mie_slice.func.sdc constraints/partition.sdc
-SYNTH_SDC_mie_version = constraints/mie_version.func.sdc constraints/partition.sdc
-SYNTH_SDC_mie_top = constraints/mie_top.func.sdc constraints/mie_top.common.sdc
+SYNTH_SDC_mie_slice = constraints/mie_slice.func.sdc constraints/partition.sdc constraints/scan_func.sdc
+SYNTH_SDC_mie_version = constraints/mie_version.func.sdc constraints/partition.sdc constraints/scan_func.sdc
+SYNTH_SDC_mie_top = constraints/mie_top.func.sdc constraints/mie_top.common.sdc constraints/scan_func.sdc
 
 # parameters of a level's top, as NAME=VALUE
 SYNTH_PARAMS_mie_slice ?=
