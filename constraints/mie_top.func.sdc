@@ -32,6 +32,11 @@ set_clock_uncertainty -hold 8 [get_clocks xbar_clk]
 set_case_analysis 0 [get_ports test_mode]
 # scan_en is low too, so every flip-flop loads its functional data.
 set_case_analysis 0 [get_ports scan_en]
+source [file join [file dirname [info script]] scan_func.sdc]
+# A partition's scan_in pin reaches only the SI pin of its chain's first
+# flop, whose setup the partition's own func constraints cut. Its timing view
+# keeps the arc, so the cut is repeated here.
+set_false_path -setup -to [get_pins {u_slice0/scan_in u_slice1/scan_in u_slice2/scan_in u_slice3/scan_in u_version/scan_in}]
 
 source [file join [file dirname [info script]] mie_top.common.sdc]
 

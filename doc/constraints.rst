@@ -31,6 +31,10 @@ ASAP7 Liberty files.
      - partition
      - shift
      - ``partition.sdc``
+   * - ``scan_func.sdc``
+     - every level
+     - func
+     - sourced by each func file
 
 The common files hold loads, drivers, derates, the reset bounds and, for the
 partitions, the port budgets. The mode files hold the clocks, the case analysis
@@ -133,11 +137,48 @@ Modes and case analysis
 
 In func, ``test_mode`` at 0 lets the mux pass the divider, and ``scan_en`` at 0
 makes every flip-flop load its functional data and leaves every clock gate to
-its functional enable. In shift both are 1: the mux bypasses the divider, and
+its functional enable (see Scan flops in functional mode below). In shift both are 1: the mux bypasses the divider, and
 every scan flip-flop loads from its chain. The partitions have no ``test_mode``
 pin and take only the ``scan_en`` case. Both pins stay constant through a test,
 so neither needs timing against a clock, but in shift they get an input delay
 against ``core_clk`` like the scan inputs.
+
+Scan flops in functional mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan flop (``SDFHx*``) loads ``SI`` when ``SE`` is 1 and ``D`` when it is 0.
+Its Liberty view has three setup arcs on ``SI``: two with the condition
+``SE`` and one without a condition. Case analysis at 0 turns off the first two
+only, so without a further line the timer checks the setup of every chain hop
+in func, against the func period and the func port budgets. In an earlier
+top placement the path from ``scan_in[0]`` into ``u_slice0`` was the worst
+``core_clk`` path for that reason.
+
+``scan_func.sdc`` therefore does two things in func, once the flow has put in
+the scan flops:
+
+#. ``set_case_analysis 0`` on the ``SE`` pin of every scan flop itself, not
+   only on the ``scan_en`` port. The case then holds at the cell whatever
+   buffers and inverters the flow puts on the enable net.
+#. ``set_false_path -setup`` to the ``SI`` pin of every scan flop. With ``SE``
+   at 0 the cell's function is ``D`` alone, so no value on ``SI`` can reach the
+   flop, and its setup in func means nothing. The shift mode times these
+   paths at its own period.
+
+A partition's timing view keeps the setup arc of its ``scan_in`` pin, which
+reaches only the ``SI`` pin of the chain's first flop, so the top's func file
+cuts the setup to the partitions' ``scan_in`` pins in the same way.
+
+The hold checks on ``SI`` stay in func. The flow repairs with the func file
+only, and the chain hops are the shortest paths of the design, so keeping
+their hold check there pads them for shift as well.
+
+The false path is true only if every ``SE`` pin is really held at 0 in func.
+The case analysis says so at the pin, and the placement check proves the
+wiring behind it: it fails unless each scan flop's ``SE`` pin hangs on the
+``scan_en`` port through buffers and an even number of inverters, or on a
+tie-low cell (the spare flops). Synthesis and the early checks of a
+synthesized netlist see no scan flops, so the file does nothing there.
 
 Top ports
 ---------
@@ -212,6 +253,13 @@ pins have no input delay. Each path from a pin to its first stage is bounded to
 1000 ps by ``set_max_delay -ignore_clock_latency``, so the pin sits within one
 core cycle of its synchronizer, and has no hold check
 (``set_false_path -hold``), because the synchronizer takes any arrival time.
+Both exceptions name the three first stages as well as the pins, so they
+cover exactly these three wires.
+
+The router's ``check_setup`` still lists the three ``D`` pins as
+unconstrained, because no clocked arrival reaches them. The placement check
+accepts such a pin only if a timed path ends on it and meets, and reports it
+as bounded. The sign-off's own constraint check passes them as they are.
 
 Partition ports
 ---------------
@@ -266,7 +314,10 @@ Exceptions
 ----------
 
 Every exception in the constraints is listed here, with its reason. There are no
-multicycle paths, no false paths between or inside clocks and no clock groups.
+multicycle paths, no false paths between clocks and no clock groups. The one
+false path inside a clock is the setup of the scan inputs in func, which
+rests on the case analysis and check described under Scan flops in
+functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -281,14 +332,27 @@ multicycle paths, no false paths between or inside clocks and no clock groups.
      - ``mie_top.func.sdc``
      - The divided clock is defined on an inner pin, one gate after the divider
        flip-flop (see Generated clocks).
-   * - ``set_max_delay 1000 -ignore_clock_latency`` from the reset pins
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from the reset pins to
+       the synchronizers' first stages
      - ``mie_top.common.sdc``
      - Asynchronous inputs into two-flop synchronizers are bounded, not timed
        against a clock.
-   * - ``set_false_path -hold`` from the reset pins
+   * - ``set_false_path -hold`` from the reset pins to the first stages
      - ``mie_top.common.sdc``
      - The synchronizer takes any arrival time, so a hold check means nothing
        there.
+   * - ``set_case_analysis 0`` on the ``SE`` pin of every scan flop
+     - ``scan_func.sdc``
+     - Holds the scan mux on ``D`` at the cell, behind any buffering of
+       ``scan_en``.
+   * - ``set_false_path -setup`` to the ``SI`` pin of every scan flop
+     - ``scan_func.sdc``
+     - With ``SE`` at 0 no value on ``SI`` reaches the flop. Shift times these
+       paths.
+   * - ``set_false_path -setup`` to the partitions' ``scan_in`` pins
+     - ``mie_top.func.sdc``
+     - The same cut, for the first flop of each partition's chain, whose arc
+       the partition's timing view keeps.
 
 Derates
 -------

@@ -33,10 +33,10 @@ sized for the target utilization.
      - ``mie_version``
    * - Flops (all scan flops)
      - 6,456
-     - 4,579
+     - 4,607
    * - Cell area, um\ :sup:`2`
-     - 4,292
-     - 3,552
+     - 4,313
+     - 3,534
    * - SRAM inputs, hold allowance in um\ :sup:`2`
      - 264, 97
      - 6 x 138, 304
@@ -53,8 +53,8 @@ sized for the target utilization.
      - 172.80 x 66.42
      - 172.80 x 141.21
    * - Utilization
-     - 54.2%
-     - 51.8%
+     - 54.4%
+     - 51.7%
 
 Both partitions have the same width so that they stack in one column. The
 width follows from the shape of the die. The column holds a core area of
@@ -104,7 +104,7 @@ strip, the partition column and the spine.
    * - Channel 1
      -
      - 144.18 to 155.52 (11.34)
-     - ``u_xbar_stage1``
+     - ``u_xbar_stage1`` in the south 11 rows, repair buffers
    * - ``u_version``
      -
      - 155.52 to 296.73
@@ -112,7 +112,7 @@ strip, the partition column and the spine.
    * - Channel 2
      -
      - 296.73 to 306.72 (9.99)
-     - ``u_xbar_stage2``
+     - ``u_xbar_stage2`` in the north 11 rows, repair buffers
    * - ``u_slice2``
      -
      - 306.72 to 373.14
@@ -135,7 +135,16 @@ the row height and the M4 and M6 pitches, and on the site grid in x, so the
 blocks' rows and pins line up with the top's tracks. No channel is wider
 than 12 um. The crossbar stages are held in channels 1 and 2 by fences, nine of
 32 bits each per stage, in bit order under the bus pins, so that every bit
-runs straight north. The spine and the strip need no fence, because with the
+runs straight north. Each fence is 18.36 um wide (32 bits at 0.574 um, the
+width of the bus from 15.42 to 180.66 um over 288 bits), and the pins of its
+32 bits on the south and north edges are held to the same x range. A fence
+covers only the 11 rows on the side of its channel that faces its stage's
+pins (y 145.26 to 148.23 for stage 1, 302.67 to 305.64 for stage 2), which
+the 32 flops fill to about a quarter. The placer keeps every other cell out
+of a fence, repair buffers included, so the rest of each channel is left to
+the buffers and gates of the bus. With fences of the full channel height,
+the buffers after stage 2 went to the spine and back, about 40 um out of
+the way. The spine and the strip need no fence, because with the
 blocks in place they are the only wide rows, and the placer fills them from
 the ports.
 
@@ -143,8 +152,11 @@ The top routes signals on M2 to M7. Over the blocks only M7 is free, and it
 runs north to south, so every east-west wire of the top stays in a channel,
 the strip or the spine. The crossbar bus enters on the south edge, runs on
 M7 over ``u_slice0`` and ``u_slice1`` to stage 1, over ``u_version`` to
-stage 2, and over ``u_slice2`` and ``u_slice3`` to the north edge. M8 and M9
-carry only power.
+stage 2, and over ``u_slice2`` and ``u_slice3`` to the north edge. Its nets,
+from each pin to the first cell that is not a buffer or inverter, are kept to
+M6 and M7 (``net_layers`` in ``flow/mie_top/plan.tcl``), so the router and
+timing repair treat them as the long M7 wires they are, with the turns in the
+channels on M6. M8 and M9 carry only power.
 
 Pins
 ----
@@ -154,7 +166,11 @@ inputs on the opposite edge. Pins are placed by ``place_pins`` inside the
 regions that ``flow/scripts/pins.tcl`` sets from each level's
 ``flow/LEVEL/plan.tcl``. Buses keep bit order, in groups of 64 bits that may
 go on M4 or M6 (M7 on the top's north and south edges). Regions are given
-as fractions of the edge, from south to north or from west to east.
+as fractions of the edge, from south to north or from west to east. Note
+that a group is packed at the track pitch wherever the placer finds room in
+its region. With one region for the whole crossbar bus, the 288 pins of
+``xb_out_data`` stood in three tight blocks, and bit 190 left its flop 54 um
+east of its pin, so the bus now has one region per 32-bit piece.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -179,8 +195,9 @@ as fractions of the edge, from south to north or from west to east.
    * - ``mie_top``
      - ``mc_rsp_``, ``mc_req_``, ``core_clk`` at 0.49, ``mc_tbl_``
      - ``axi_``, ``reg_clk_out``, ``reg_rst_n``, test and scan ports
-     - ``xbar_clk``, ``xbar_rst_n``, ``xb_in_``
-     - ``xb_out_``
+     - ``xbar_clk``, ``xbar_rst_n`` at 0.03 to 0.06, ``xb_in_`` in nine
+       pieces of 32 bits, each over its stage 1 fence
+     - ``xb_out_`` in nine pieces of 32 bits, each over its stage 2 fence
 
 The partitions' scan ports sit on the west edge, next to the top's scan
 pins, because a scan path that crossed the block to the east edge cost
@@ -251,6 +268,87 @@ spill queues and the table walker, next to the ``tbl_`` pins.
      - R0
      - (154.980, 2.16)
 
+Spare cells
+-----------
+
+Each slice carries 34 spare cells for functional changes made in metal only.
+``flow/scripts/spares.tcl`` creates them after global placement, before
+detailed placement, in two clusters of 16 cells and a tie cell: one at the
+centre of the finish logic's registers (``u_finish.*``) and one at the centre
+of the ring's slot registers (``u_ring.unit_slot*`` and
+``u_ring.absorb_slot*``). Detailed placement makes them legal. Every input
+is tied low through the cluster's ``TIELOx1``. The gates and tie cells are
+``dont_touch``, so no repair removes or resizes them. The flops are left
+free, because the clock tree builder refuses a ``dont_touch`` sink. Their
+clock pins are on ``core_clk``, so they are on the clock tree, and they stay
+off the scan chains until a change uses them. The placement checks list
+their pins apart and pass them.
+
+.. list-table:: Spare cells of the slice, lower-left corners in um after placement
+   :header-rows: 1
+
+   * - Cells
+     - Type
+     - Positions
+   * - ``spare_finish_0`` to ``_2``
+     - ``NAND2x1``
+     - (99.52, 23.76), (102.49, 24.03), (103.41, 24.03)
+   * - ``spare_finish_3`` to ``_5``
+     - ``NOR2x1``
+     - (108.49, 24.03), (109.40, 24.30), (112.97, 24.57)
+   * - ``spare_finish_6`` to ``_7``
+     - ``AOI22x1``
+     - (99.47, 24.84), (102.11, 24.30)
+   * - ``spare_finish_8``
+     - ``OAI21x1``
+     - (104.49, 24.03)
+   * - ``spare_finish_9`` to ``_10``
+     - ``XOR2x1``
+     - (108.86, 24.03), (109.57, 24.03)
+   * - ``spare_finish_11`` to ``_12``
+     - ``INVx2``
+     - (113.29, 24.57), (100.01, 24.84)
+   * - ``spare_finish_13``
+     - ``BUFx2``
+     - (102.01, 24.84)
+   * - ``spare_finish_14`` to ``_15``
+     - ``SDFHx1``
+     - (104.92, 24.84), (107.14, 24.84)
+   * - ``spare_finish_tie``
+     - ``TIELOx1``
+     - (108.16, 24.57)
+   * - ``spare_ring_0`` to ``_2``
+     - ``NAND2x1``
+     - (89.37, 51.03), (93.42, 51.03), (95.90, 51.03)
+   * - ``spare_ring_3`` to ``_5``
+     - ``NOR2x1``
+     - (99.04, 51.03), (102.65, 51.03), (103.36, 51.30)
+   * - ``spare_ring_6`` to ``_7``
+     - ``AOI22x1``
+     - (89.69, 51.03), (93.04, 51.30)
+   * - ``spare_ring_8``
+     - ``OAI21x1``
+     - (95.47, 51.03)
+   * - ``spare_ring_9`` to ``_10``
+     - ``XOR2x1``
+     - (98.17, 51.84), (102.33, 51.57)
+   * - ``spare_ring_11`` to ``_12``
+     - ``INVx2``
+     - (103.52, 51.03), (89.59, 51.57)
+   * - ``spare_ring_13``
+     - ``BUFx2``
+     - (93.47, 51.57)
+   * - ``spare_ring_14`` to ``_15``
+     - ``SDFHx1``
+     - (95.69, 51.57), (98.12, 52.38)
+   * - ``spare_ring_tie``
+     - ``TIELOx1``
+     - (98.98, 52.11)
+
+The positions are those of the last slice placement recorded in ``runs/``.
+Each placement moves them a little, and the flow reports the centre of each
+cluster (FLW-0953) when it makes them.
+
 Power grid
 ----------
 
@@ -279,8 +377,16 @@ partition's ``core_clk`` pin is on its east edge, facing the spine.
 ``xbar_clk`` enters at the west end of the south edge, next to the first
 crossbar stage's channel. The register clock is made by the divider and the
 test clock mux in ``u_clocks`` and forwarded on ``reg_clk_out`` at the west
-edge, beside the AXI4-Lite pins. Placement runs with ideal clocks. The clock
-trees are not built yet.
+edge, beside the AXI4-Lite pins. Placement runs with ideal clocks.
+
+The slice's tree is built by the stock builder (``make cts-mie_slice``).
+Before it, ``flow/scripts/cts_pre.tcl`` prices clock wires as M5 and takes
+the SRAM's clock pin off the net, because the builder would otherwise give
+the SRAM a tree of its own, balanced apart from the registers. After it,
+``flow/scripts/cts_post.tcl`` hangs the SRAM's clock pin on the leaf net of
+the nearest register, reads the SDC again with the tree built, so that the
+port budgets count from the mean arrival, and repairs setup and hold with a
+hold margin of 10 ps. The version partition and the top have no tree yet.
 
 Scan
 ----
@@ -339,15 +445,45 @@ Checks
 After placement the flow runs two checks, and the build fails if either does.
 ``flow/scripts/check_place.tcl`` reads the project's SDC against the placed
 design and fails on an unconstrained endpoint or clock, an output without a
-driver, an SDC line that matches nothing, a macro off the site grid, outside
-the core or overlapping another, an illegal placement, an unconnected supply
-pin or a broken supply net, and a plain flop or a scan flop without a scan
-input. It also reports the worst and total negative slack of each clock at
-the slow corner. ``scripts/check_floorplan.py`` holds the placed DEF and the
-level's ``config.mk`` to the targets of this document: utilization as defined
-above within 2 points, pin sides, macro count and orientation, keep-outs,
-complete scan chains, ``MAX_ROUTING_LAYER`` (M6 in a partition, M7 at the
-top) and the top supply layer (M6 and M9).
+driver, an SDC line that matches nothing, an exception that a stage dropped,
+a macro off the site grid, outside the core or overlapping another, an
+illegal placement, an unconnected supply pin or a broken supply net, a plain
+flop, a scan flop without a scan input, and a scan flop whose ``SE`` pin is
+not driven from ``scan_en`` (see the Constraints document). A data pin that
+only a ``set_max_delay`` reaches passes if its bound is met, and the pins of
+spare cells pass. It also reports the worst and total negative slack of each
+clock at the slow corner. ``scripts/check_floorplan.py`` holds the placed DEF
+and the level's ``config.mk`` to the targets of this document: utilization
+as defined above within 2 points, pin sides, macro count, orientation and
+position (inside the core, on the site grid), keep-outs, supply connections
+of every cell, complete scan chains, ``MAX_ROUTING_LAYER`` (M6 in a
+partition, M7 at the top) and the top supply layer (M6 and M9).
+
+Each check is run once on a faulty copy of the slice's placement
+(``make test-place-faults``, ``make test-floorplan-check`` and
+``make test-place-check``, all but the last in ``make flow-ci``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case in ``tests/cases``
+     - Fault
+     - Checks that must fail
+   * - ``floorplan_faults``
+     - SRAM turned to MX, ``deal_data[0]`` on the west edge
+     - floorplan
+   * - ``unconnected_supply``
+     - one scan flop's VDD pin left open
+     - placement, floorplan
+   * - ``illegal_macro_position``
+     - SRAM moved 6.027 um east, off the site grid and across the core edge
+     - placement, floorplan
+   * - ``stray_scan_enable``
+     - one scan flop's ``SE`` pin driven from its ``D`` net
+     - placement
+   * - ``sdc_matches_nothing``
+     - an SDC line that names a pin that does not exist
+     - placement
 
 A global route of the placement, before the clock tree, gives the
 congestion and the slack on routed wires (``flow/scripts/global_route_trial.tcl``).

@@ -24,5 +24,41 @@ The same placement check failed on the version partition and the top for
 real faults (outputs without a driver, constant registers), which the
 placement records describe.
 
-Not tried on a bad input: an unconnected supply pin and an illegal macro
-position. Both are checked in ``flow/scripts/check_place.tcl``.
+An unconnected supply pin and an illegal macro position were tried later,
+below.
+
+Supply, macro position and scan enable
+--------------------------------------
+
+``make test-place-faults`` copies the slice's placed database, makes one
+fault with the case's ``fault.tcl``, and runs both checks on the copy. Each
+case lists in ``expected.txt`` the lines that the checks must print. The
+floorplan check gained a check of each cell's supply connections and of
+macro positions, so that both checks see these faults::
+
+    place: FAIL: 1 supply pins unconnected
+    floorplan: FAIL: 1 supply pins unconnected
+    case unconnected_supply: the checks rejected the faulty placement, as they must
+
+    place: FAIL: macro u_store.u_sram.u_macro lies outside the core
+    place: FAIL: macro u_store.u_sram.u_macro is off the site grid
+    place: FAIL: illegal placement: DPL-0033
+    floorplan: FAIL: macro u_store.u_sram.u_macro lies outside the core
+    floorplan: FAIL: macro u_store.u_sram.u_macro is off the site grid
+    floorplan: FAIL: 457 cells lie in macro keep-outs
+    case illegal_macro_position: the checks rejected the faulty placement, as they must
+
+    place: FAIL: 1 scan flops take SE from elsewhere than scan_en
+    case stray_scan_enable: the checks rejected the faulty placement, as they must
+
+The scan enable check first failed on the real slice, with 6,455 flops,
+because repair had buffered ``scan_en`` with pairs of inverters. It now
+follows inverters and asks for an even count. The new supply check also
+failed for real once, on the spare cells before they were connected to the
+grid (see the slice's spare cells and clock tree record). A case whose
+checks print none of its lines fails as well, which was tried once with an
+empty fault.
+
+``make flow-ci`` runs the slice from synthesis through its checks, the
+floorplan case and the three placement cases. From an empty build folder, in
+a separate copy of the repository, it took 66 s on 8 threads and passed.

@@ -16,3 +16,13 @@ top-place-5,mie_top,placement (repair_timing) and trial global route,0.042,0.000
 slice-place-4,mie_slice,placement (repair_timing) and trial global route,0.050,0.000,0.005,9,not run,5993
 version-place-5,mie_version,placement (repair_timing) and trial global route,0.058,0.000,0.002,85,not run,12163
 top-place-6,mie_top,placement (repair_timing) and trial global route,-0.058,-0.381,0.009,2,not run,73469
+slice-place-5,mie_slice,placement checks (68 supply pins open),not recorded,not recorded,not recorded,not run,not run,not recorded
+top-place-7,mie_top,placement (repair_timing),0.068,0.000,0.010,not run,not run,not recorded
+top-place-8,mie_top,placement (repair_timing) and trial global route,0.065,0.000,0.009,7,not run,not recorded
+top-place-9,mie_top,placement (repair_timing) and trial global route,0.088,0.000,0.009,4,not run,not recorded
+top-place-10,mie_top,placement (repair_timing) and trial global route,0.028,0.000,0.006,73,not run,not recorded
+slice-place-6,mie_slice,placement (repair_timing) and trial global route,0.050,0.000,0.003,3,not run,6052
+version-place-6,mie_version,placement (repair_timing) and trial global route,0.054,0.000,0.012,66,not run,12247
+top-place-11,mie_top,placement (repair_timing) and trial global route,0.057,0.000,0.006,3,not run,73513
+slice-cts-1,mie_slice,clock tree (repair_timing),0.042,0.000,0.009,not run,not run,6318
+top-place-12,mie_top,placement (repair_timing) and trial global route,0.065,0.000,0.006,1,not run,73544

@@ -70,12 +70,13 @@ def read_config(path):
     return values
 
 
-def read_lef_sizes(paths, inputs=None):
+def read_lef_sizes(paths, inputs=None, supplies=None):
     """Width and height of every macro in the LEF files, and if asked the
-    number of signal input pins of each."""
+    number of signal input pins of each and the names of its supply pins."""
     sizes = {}
     for path in paths:
         name = None
+        pin = None
         pin_input = False
         with open(path) as handle:
             for line in handle:
@@ -85,12 +86,16 @@ def read_lef_sizes(paths, inputs=None):
                 match = re.match(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
                 if match and name:
                     sizes[name] = (float(match.group(1)), float(match.group(2)))
-                if re.match(r"^\s*PIN\s", line):
+                match = re.match(r"^\s*PIN\s+(\S+)", line)
+                if match:
+                    pin = match.group(1)
                     pin_input = False
                 if re.match(r"^\s*DIRECTION\s+INPUT", line):
                     pin_input = True
                 if re.match(r"^\s*USE\s+SIGNAL", line) and pin_input and inputs is not None:
                     inputs[name] = inputs.get(name, 0) + 1
+                if re.match(r"^\s*USE\s+(POWER|GROUND)", line) and supplies is not None:
+                    supplies.setdefault(name, set()).add(pin)
     return sizes
 
 
@@ -100,7 +105,7 @@ def unescape(name):
 
 def read_def(path):
     """The parts of a DEF that the checks need."""
-    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set()}
+    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "supply_pins": set()}
     section = None
     statement = ""
     opener = gzip.open if path.endswith(".gz") else open
@@ -109,6 +114,9 @@ def read_def(path):
             text = line.strip()
             if text.startswith("UNITS DISTANCE MICRONS"):
                 design["dbu"] = int(text.split()[3])
+            elif text.startswith("ROW ") and "row_origin" not in design:
+                numbers = re.findall(r"-?\d+", text.split(None, 3)[3])
+                design["row_origin"] = (int(numbers[0]), int(numbers[1]))
             elif text.startswith("DIEAREA"):
                 numbers = [int(value) for value in re.findall(r"-?\d+", text)]
                 design["die"] = (numbers[0], numbers[1], numbers[2], numbers[3])
@@ -154,6 +162,9 @@ def parse_statement(design, section, statement):
         design["nets"][name] = connections
     elif section == "SPECIALNETS":
         design["special_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d|Pad)", statement))
+        head = statement.split("+")[0]
+        design["supply_pins"].update((unescape(inst), pin) for inst, pin in
+                                     re.findall(r"\( (\S+) (\S+) \)", head) if inst != "PIN")
 
 
 # Hold repair needs about 50 ps on every SRAM input, about five of these.
@@ -251,7 +262,8 @@ def main():
     lefs = [os.path.join(PLATFORM, "lef", name) for name in os.listdir(os.path.join(PLATFORM, "lef"))
             if name.endswith(".lef") and "tech" not in name]
     inputs = {}
-    sizes = read_lef_sizes(lefs + arguments.lef, inputs)
+    supplies = {}
+    sizes = read_lef_sizes(lefs + arguments.lef, inputs, supplies)
     design = read_def(arguments.def_file)
     dbu = design["dbu"]
     failures = []
@@ -318,6 +330,19 @@ def main():
             if re.search(master_pattern, master) and re.search(name_pattern, name) \
                     and not re.fullmatch(orients, orient):
                 fail("macro %s is turned to %s" % (name, ORIENT_NAMES.get(orient, orient)))
+    core_box = [round(value * dbu) for value in core]
+    site_width, row_height = round(0.054 * dbu), round(0.27 * dbu)
+    origin_x, origin_y = design.get("row_origin", (core_box[0], core_box[1]))
+    for name, (master, status, x, y, orient) in sorted(macros.items()):
+        width, height = sizes.get(master, (0, 0))
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        if x < core_box[0] or y < core_box[1] or x + round(width * dbu) > core_box[2] \
+                or y + round(height * dbu) > core_box[3]:
+            fail("macro %s lies outside the core" % name)
+        if (x - origin_x) % site_width or (y - origin_y) % row_height:
+            fail("macro %s is off the site grid" % name)
+
     halo_x = float(config.get("MACRO_ROWS_HALO_X", "0")) * dbu
     halo_y = float(config.get("MACRO_ROWS_HALO_Y", "0")) * dbu
     boxes = []
@@ -339,6 +364,15 @@ def main():
     if intruders:
         fail("%d cells lie in macro keep-outs" % intruders)
 
+    # supplies: every supply pin of every cell on a supply net
+    open_supply = [(name, pin) for name, item in design["components"].items()
+                   for pin in sorted(supplies.get(item[0], ()))
+                   if ("*", pin) not in design["supply_pins"] and (name, pin) not in design["supply_pins"]]
+    for name, pin in open_supply[:5]:
+        print("  unconnected supply pin %s/%s" % (name, pin))
+    if open_supply:
+        fail("%d supply pins unconnected" % len(open_supply))
+
     # scan chains
     scan_flops = {name for name, item in design["components"].items() if item[0].startswith("SDFH")}
     plain_flops = [name for name, item in design["components"].items()
@@ -355,8 +389,12 @@ def main():
         elif re.search(r"stage1", chain[-1]):
             fail("scan chain %s ends on a synchronizer's first stage" % scan_in)
         chained.update(chain)
-    if scan_flops - chained:
-        fail("%d scan flops are on no chain" % len(scan_flops - chained))
+    # spare flops stay off the chains until an ECO uses them
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    if spares:
+        print("%d spare scan flops, on no chain" % len(spares))
+    if scan_flops - chained - spares:
+        fail("%d scan flops are on no chain" % len(scan_flops - chained - spares))
 
     if failures:
         print("%s: %d floorplan or scan targets missed" % (arguments.level, len(failures)))

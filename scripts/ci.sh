@@ -47,9 +47,13 @@ step signoff-mie_version signoff_only mie_version lock,design,bench
 step synth-mie_slice make synth-mie_slice
 step flow-mie_slice make flow-ci
 step eqcheck-mie_slice make eqcheck-mie_slice
+step scan-shift-mie_slice make check-scan-mie_slice
+step vt-share-mie_slice make check-vt-mie_slice
+step utilization-mie_slice make check-util-mie_slice
+step reset-from-x make check-reset-x
 step synth-mie_version make synth-mie_version
 step synth-mie_top make synth-mie_top
-step early-mie_slice signoff_early mie_slice build/mie_slice/results/asap7/mie_slice/base/3_place.def
+step early-mie_slice make early-mie_slice
 step early-mie_version signoff_early mie_version build/mie_version/synth/mie_version.v
 step early-mie_top signoff_early mie_top build/mie_top/synth/mie_top.v
 

@@ -11,6 +11,7 @@ MIE_FLOW_SCRIPTS = $(MIE_ROOT)/flow/scripts
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(MIE_BUILD)/mie_slice/synth/mie_slice.v
 export SDC_FILE            = $(MIE_ROOT)/constraints/mie_slice.func.sdc
+export MIE_SDC_FILE        = $(SDC_FILE)
 export ASAP7_USE_VT        = RVT LVT SLVT
 
 # corners, with the SRAM's view at both
@@ -42,4 +43,13 @@ export MAX_ROUTING_LAYER     = M6
 # placement
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/dont_use.tcl
+export PRE_DETAIL_PLACE_TCL  = $(MIE_FLOW_SCRIPTS)/spares.tcl
 export SKIP_REPORT_METRICS   = 1
+
+# clock tree: stock builder, SRAM clock on the register tree, then repair
+# with the port budgets read again against the tree
+export PRE_CTS_TCL            = $(MIE_FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(MIE_FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10

@@ -37,6 +37,19 @@ namespace eval ::mie {
   # from them, so the slice has none.
   variable fences {}
 
+  # Spare cells for functional ECOs, in two clusters: beside the finish
+  # logic, and beside the ring's slot registers. Each cluster: prefix,
+  # patterns of the cells it stands among, then cells and counts.
+  variable spare_clock core_clk
+  variable spares {
+    {spare_finish {u_finish.*} {
+      NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 AOI22x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 1
+      XOR2x1_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2}}
+    {spare_ring {u_ring.unit_slot* u_ring.absorb_slot*} {
+      NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 AOI22x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 1
+      XOR2x1_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2}}
+  }
+
   # power grid: a partition's ends on M6; strap pitch per layer in um
   variable grid_style partition
   variable strap_pitch

@@ -13,6 +13,7 @@ MIE_VERSION_VIEWS = $(MIE_BUILD)/mie_version/results/asap7/mie_version/base/mie_
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(MIE_BUILD)/mie_top/synth/mie_top.v
 export SDC_FILE            = $(MIE_ROOT)/constraints/mie_top.func.sdc
+export MIE_SDC_FILE        = $(SDC_FILE)
 export ASAP7_USE_VT        = RVT LVT SLVT
 
 # corners, with each partition's view of the same corner
@@ -44,5 +45,7 @@ export MAX_ROUTING_LAYER     = M7
 
 # placement
 export PLACE_DENSITY         = 0.62
+export PRE_GLOBAL_PLACE_TCL  = $(MIE_FLOW_SCRIPTS)/net_layers.tcl
 export POST_GLOBAL_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/dont_use.tcl
 export SKIP_REPORT_METRICS   = 1

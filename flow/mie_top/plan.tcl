@@ -9,8 +9,6 @@ namespace eval ::mie {
     {right  0.48 0.50 {core_clk core_rst_n}}
     {right  0.51 0.80 {mc_tbl_req_valid mc_tbl_req_ready mc_tbl_req_write mc_tbl_rsp_valid mc_tbl_req_addr* mc_tbl_req_data* mc_tbl_rsp_data* mc_tbl_*}}
     {bottom 0.03 0.06 {xbar_clk xbar_rst_n}}
-    {bottom 0.07 0.82 {xb_in_*}}
-    {top    0.07 0.82 {xb_out_*}}
     {left   0.20 0.75 {axi_* reg_clk_out reg_rst_n}}
     {left   0.78 0.90 {test_mode scan_en scan_in* scan_out*}}
   }
@@ -35,32 +33,69 @@ namespace eval ::mie {
   variable scan_enable scan_en
   variable sync_first_stage {*stage1*}
 
-  # Fences hold the crossbar stages in the channels south and north of the
-  # version partition, in nine pieces of 32 bits each that lie in bit order
-  # under the bus pins (x1 y1 x2 y2 in um). Held by one fence per channel,
-  # the 576 flops bunched at the channels' west ends, and global routing
-  # overflowed there. Cells outside a fence may not enter it, so the
-  # channels are left to the crossbar. The spine and the west strip need no
-  # fence: with the partitions in place they are the only wide rows, and
-  # the placer fills them from the ports.
-  proc crossbar_fences {} {
-    set fences {}
+  # The crossbar stages stand in the channels south and north of the version
+  # partition, in nine pieces of 32 bits each, in bit order under the bus
+  # pins (x1 y1 x2 y2 in um). Held by one fence per channel, the 576 flops
+  # bunched at the channels' west ends, and global routing overflowed there.
+  # Each piece's pins are held to the x range of its fence, because without
+  # that the pin placer packed the bus into groups of 64 at the track pitch,
+  # and bit 190 left its flop 54 um east of its pin.
+  #
+  # Cells outside a fence may not enter it, and repair buffers join no
+  # fence. A fence of the whole channel height sent the bus repeaters to the
+  # spine, 20 um east and back, so each fence now takes 11 rows on the side
+  # of the channel that faces its stage's bus pins (stage 1 south, stage 2
+  # north) and leaves the rest of the channel to buffers and the bits'
+  # gates. 32 flops fill about a quarter of those rows. The spine and the
+  # west strip need no fence: with the partitions in place they are the only
+  # wide rows, and the placer fills them from the ports.
+  variable die_width 220.32
+  proc crossbar_pieces {} {
+    set pieces {}
     set pin_start 15.42
     set pin_step [expr {(180.66 - 15.42) / 288}]
-    foreach {stage y1 y2} {1 144.72 155.52 2 296.73 306.72} {
-      for {set piece 0} {$piece < 9} {incr piece} {
-        set patterns {}
-        for {set bit [expr {$piece * 32}]} {$bit < ($piece + 1) * 32} {incr bit} {
-          lappend patterns "u_xbar_stage$stage.data_out\\\[$bit\\\]*"
-        }
-        set x1 [expr {max(10.368, $pin_start + $piece * 32 * $pin_step)}]
-        set x2 [expr {min(183.168, $pin_start + ($piece + 1) * 32 * $pin_step)}]
-        lappend fences [list xbar_stage${stage}_$piece INCLUSIVE [list $x1 $y1 $x2 $y2] $patterns]
+    for {set piece 0} {$piece < 9} {incr piece} {
+      set x1 [expr {max(10.368, $pin_start + $piece * 32 * $pin_step)}]
+      set x2 [expr {min(183.168, $pin_start + ($piece + 1) * 32 * $pin_step)}]
+      lappend pieces [list $piece [expr {$piece * 32}] [expr {$piece * 32 + 31}] $x1 $x2]
+    }
+    return $pieces
+  }
+  proc bit_patterns {name first last} {
+    set patterns {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+      lappend patterns "$name\\\[$bit\\\]*"
+    }
+    return $patterns
+  }
+
+  proc crossbar_fences {} {
+    set fences {}
+    foreach {stage y1 y2} {1 144.72 148.23 2 302.67 306.72} {
+      foreach item [crossbar_pieces] {
+        lassign $item piece first last x1 x2
+        lappend fences [list xbar_stage${stage}_$piece INCLUSIVE [list $x1 $y1 $x2 $y2] \
+          [bit_patterns u_xbar_stage$stage.data_out $first $last]]
       }
     }
     return $fences
   }
   variable fences [crossbar_fences]
+
+  foreach item [crossbar_pieces] {
+    lassign $item piece first last x1 x2
+    set from [expr {$x1 / $die_width}]
+    set to [expr {$x2 / $die_width}]
+    lappend pin_groups [list bottom $from $to [bit_patterns xb_in_data $first $last]]
+    lappend pin_groups [list top $from $to [bit_patterns xb_out_data $first $last]]
+  }
+
+  # The bus crosses the partitions, where only M7 is free, and turns in the
+  # channels on M6. Timing repair prices and buffers these nets on those
+  # layers instead of the average of all signal layers.
+  variable net_layers {
+    {M6-M7 {xb_in_data* xb_out_data*}}
+  }
 
   # power grid: the top's reaches M9; strap pitch per layer in um
   variable grid_style top

@@ -11,6 +11,7 @@ MIE_FLOW_SCRIPTS = $(MIE_ROOT)/flow/scripts
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(MIE_BUILD)/mie_version/synth/mie_version.v
 export SDC_FILE            = $(MIE_ROOT)/constraints/mie_version.func.sdc
+export MIE_SDC_FILE        = $(SDC_FILE)
 export ASAP7_USE_VT        = RVT LVT SLVT
 
 # corners, with the SRAM's view at both
@@ -42,4 +43,5 @@ export MAX_ROUTING_LAYER     = M6
 # placement
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/dont_use.tcl
 export SKIP_REPORT_METRICS   = 1

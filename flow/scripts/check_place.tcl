@@ -44,8 +44,39 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_name $source]
   }
 }
+# Spare flops have their inputs tied by design, so their pins are listed
+# apart and pass.
+set spare_patterns {}
+if {[info exists ::mie::spares]} {
+  foreach cluster $::mie::spares {
+    lappend spare_patterns "[lindex $cluster 0]_*"
+  }
+}
+proc is_spare {patterns item} {
+  foreach pattern $patterns {
+    if {[string match $pattern $item]} {
+      return 1
+    }
+  }
+  return 0
+}
+# A data pin that only a set_max_delay from an unclocked port reaches, such
+# as a reset synchronizer's first stage, is listed by check_setup although
+# the bound times it. Such a pin passes if a timed path ends on it and meets.
+proc bounded_pin {item} {
+  set pins [get_pins -quiet $item]
+  if {[llength $pins] != 1} {
+    return 0
+  }
+  sta::redirect_string_begin
+  report_checks -to $pins -path_delay max -format end -corner slow
+  set text [sta::redirect_string_end]
+  expr {[string first "(MET)" $text] >= 0}
+}
 set open_items {}
 set tied {}
+set spare_items {}
+set bounded {}
 foreach line [split $text "\n"] {
   set item [string trim $line]
   if {$item == "" || [string match Warning:* $item] || [lsearch -exact $clock_ports $item] >= 0} {
@@ -53,12 +84,22 @@ foreach line [split $text "\n"] {
   }
   if {[tied_output $block $item]} {
     lappend tied $item
+  } elseif {[is_spare $spare_patterns $item]} {
+    lappend spare_items $item
+  } elseif {[bounded_pin $item]} {
+    lappend bounded $item
   } else {
     lappend open_items $item
   }
 }
+if {[llength $bounded] > 0} {
+  note $report "data pins timed only by a path delay bound, met: $bounded"
+}
 if {[llength $tied] > 0} {
   note $report "outputs tied to a constant: $tied"
+}
+if {[llength $spare_items] > 0} {
+  note $report "spare cell pins with tied inputs: [llength $spare_items]"
 }
 set undriven {}
 foreach item $open_items {
@@ -158,6 +199,62 @@ foreach inst [$block getInsts] {
 }
 if {$plain > 0} {
   lappend failures "$plain flops are not scan flops"
+}
+
+# The functional SDC holds every SE pin at 0 and cuts the setup check of SI
+# on that ground. That is true only where the pin hangs on the scan enable
+# port through buffers and an even number of inverters, or on a tie-low
+# cell (spares).
+proc scan_enable_source {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 32 && $net != "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT"} {
+        return [expr {$inversions % 2 ? "inverted [$bterm getName]" : [$bterm getName]}]
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "NULL"} {
+      return "no driver"
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match TIELO* $master_name] && $inversions % 2 == 0} {
+      return "tie low"
+    }
+    if {[string match INV* $master_name]} {
+      incr inversions
+    } elseif {![regexp {^(BUF|HB)} $master_name]} {
+      return $master_name
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return "no driver"
+}
+set stray_enables 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [scan_enable_source [[$inst findITerm SE] getNet]]
+  if {$source != $::mie::scan_enable && $source != "tie low"} {
+    incr stray_enables
+    if {$stray_enables <= 5} {
+      puts "  SE of [$inst getName] comes from $source"
+    }
+  }
+}
+if {$stray_enables > 0} {
+  lappend failures "$stray_enables scan flops take SE from elsewhere than $::mie::scan_enable"
 }
 
 # timing at the slow corner, one line per clock

@@ -54,3 +54,9 @@ if {[llength $left_plain] > 0} {
   }
   utl::error FLW 904 "[llength $left_plain] flops have no scan twin"
 }
+
+# Every flop was made anew, so the exceptions that named a flop's pins were
+# dropped with the old one, and the lines for scan flops matched nothing in
+# synthesis. The constraints are read again on the swapped netlist, before
+# the floorplan writes them out for the later stages.
+source $::env(MIE_SDC_FILE)

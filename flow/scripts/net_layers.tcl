@@ -1,0 +1,58 @@
+# Routing layers of the long bus nets from the level's plan
+
+source [file join [file dirname [info script]] .. $::env(DESIGN_NAME) plan.tcl]
+
+set block [ord::get_db_block]
+
+# Nets of a port and of the buffers and inverters between it and the first
+# other cell, on either side. Buffers that repair adds later take over the
+# layers of the net that they split.
+proc port_nets {bterm} {
+  set nets {}
+  set net [$bterm getNet]
+  set output [expr {[$bterm getIoType] == "OUTPUT"}]
+  for {set depth 0} {$depth < 8 && $net != "NULL"} {incr depth} {
+    lappend nets $net
+    set next "NULL"
+    set cells {}
+    foreach iterm [$net getITerms] {
+      if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+        lappend cells [$iterm getInst]
+      }
+    }
+    if {[llength $cells] != 1} {
+      break
+    }
+    set inst [lindex $cells 0]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      break
+    }
+    foreach iterm [$inst getITerms] {
+      if {$output ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
+  }
+  return $nets
+}
+
+foreach entry $::mie::net_layers {
+  lassign $entry layers patterns
+  set names {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        foreach net [port_nets $bterm] {
+          lappend names [$net getName]
+        }
+        break
+      }
+    }
+  }
+  if {[llength $names] == 0} {
+    utl::error FLW 941 "Net layers $layers: no port matches $patterns"
+  }
+  set_net_routing -layers $layers [get_nets [lsort -unique $names]]
+  utl::info FLW 942 "[llength [lsort -unique $names]] nets of $patterns kept to $layers"
+}
