@@ -75,7 +75,10 @@ so ``reg_clk_out`` stays low while the core domain is in reset.
      - 8 ``xbar_clk`` cycles
      - 2 synchronizer stages and both crossbar stages
 
-While a domain is in reset its ports accept nothing: ``mc_req_ready`` is low
+The second edge after the pin falls is the last on which a port of the
+domain can complete a transfer, and such a transfer counts as in flight when
+the reset starts. From the cycle after it the domain is in reset, and its ports
+accept nothing: ``mc_req_ready`` is low
 during a core reset, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low
 during a register reset (and during a core reset, since ``reg_clk_out`` stops),
 and the crossbar stages output zeros during a crossbar reset. Outputs that

@@ -14,13 +14,13 @@ module mie_top_regs (
     output wire          axi_wready,
     input  wire [31:0]   axi_wdata,
     input  wire [3:0]    axi_wstrb,
-    output reg           axi_bvalid,
+    output wire          axi_bvalid,
     input  wire          axi_bready,
     output reg  [1:0]    axi_bresp,
     input  wire          axi_arvalid,
     output wire          axi_arready,
     input  wire [11:0]   axi_araddr,
-    output reg           axi_rvalid,
+    output wire          axi_rvalid,
     input  wire          axi_rready,
     output reg  [31:0]   axi_rdata,
     output reg  [1:0]    axi_rresp,
@@ -56,7 +56,15 @@ module mie_top_regs (
     assign axi_awready = reset_n & ~address_held;
     assign axi_wready = reset_n & ~data_held;
 
-    wire perform = address_held & data_held & ~axi_bvalid;
+    // Response valids are low from the first cycle of a reset, one edge
+    // before the flip-flops behind them clear.
+    reg write_response_full;
+    reg read_response_full;
+
+    assign axi_bvalid = write_response_full & reset_n;
+    assign axi_rvalid = read_response_full & reset_n;
+
+    wire perform = address_held & data_held & ~write_response_full;
 
     // write decode
     // Key and table base writes are refused while ENABLE is set, because the
@@ -79,7 +87,7 @@ module mie_top_regs (
         if (!reset_n) begin
             address_held <= 1'b0;
             data_held <= 1'b0;
-            axi_bvalid <= 1'b0;
+            write_response_full <= 1'b0;
             axi_bresp <= RESP_OKAY;
         end else begin
             if (axi_awvalid & axi_awready) begin
@@ -93,10 +101,10 @@ module mie_top_regs (
                 data_held <= 1'b0;
             end
             if (perform) begin
-                axi_bvalid <= 1'b1;
+                write_response_full <= 1'b1;
                 axi_bresp <= write_allowed ? RESP_OKAY : RESP_SLVERR;
             end else if (axi_bready) begin
-                axi_bvalid <= 1'b0;
+                write_response_full <= 1'b0;
             end
         end
     end
@@ -190,19 +198,19 @@ module mie_top_regs (
         end
     end
 
-    assign axi_arready = reset_n & ~axi_rvalid;
+    assign axi_arready = reset_n & ~read_response_full;
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            axi_rvalid <= 1'b0;
+            read_response_full <= 1'b0;
             axi_rdata <= 32'd0;
             axi_rresp <= RESP_OKAY;
         end else if (read_accept) begin
-            axi_rvalid <= 1'b1;
+            read_response_full <= 1'b1;
             axi_rdata <= read_value;
             axi_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
         end else if (axi_rready) begin
-            axi_rvalid <= 1'b0;
+            read_response_full <= 1'b0;
         end
     end
 
