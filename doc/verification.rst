@@ -87,9 +87,14 @@ must come back from the table with the version that the bench holds.
 
 Requests before arming must be refused, addresses at or above 4 GiB and opcode
 3 must give RANGE, and after an integrity error every new request must be
-refused. Each finding of the Design review (R1 to R9) that shows at the ports
-has a directed sequence. Resets are tested alone in mid-traffic, at their
-minimum length, together, and around transfers between the clocks.
+refused. Resets are tested alone in mid-traffic, at their minimum length,
+together, and around transfers between the clocks.
+
+Every finding of the Design review that shows at the ports, and every bench
+test listed by the protocol models, is a named case. A case prints ``CASE <id>
+<test> PASS`` once its checks are done without a new error, and ``FAIL``
+otherwise, which also fails the run. One test prints several lines when it
+covers several ids (see Review cases).
 
 Runs
 ----
@@ -102,41 +107,59 @@ Runs
    * - ``+test=workload``
      - 64 warm regions, then 13,000 writes and reads on version hits with
        ``mc_rsp_ready`` high. Prints ``FIGURE sectors_per_kcycle`` over a window
-       of 10,000 cycles.
+       of 10,000 cycles, with the design's ring of six round units (R8).
    * - ``+test=latency``
      - 60 uncontended hits, one at a time. Prints ``FIGURE hit_latency_cycles``.
    * - ``+test=basic``
      - Requests before arming, the register map (SLVERR cases, read-back,
        write-only key, writes refused while enabled), arming, wrong tag, data
-       and address, RANGE (address bits 39:32, opcode 3), replay after an
+       and address, RANGE (address bits 39:32, opcode 3), R9 (advances of
+       aliases above 4 GiB leave the region alone, the last region of the
+       table is filled and spilled), replay after an
        advance, advance on a hit and on a cold region, 400 random requests,
        six requests that reuse the ID of an outstanding one, ``CTRL.ENABLE``
        cleared on an armed engine, counters
    * - ``+test=directed``
-     - R1, three back-to-back advances of a cold region with writes between
-       them, R5 (five advanced regions in one set), a miss on an all-pending set,
-       R2 (lookups every cycle while fills install, at table delays 2 to 9), a
-       fill while a lookup arrives every cycle
+     - R1, three advances of a cold region back to back and with reads
+       between them (S1), R5 (five advanced regions in one set), a miss on an
+       all-pending set, R2 (lookups every cycle while fills install, at table
+       delays 2 to 9), lookups and advances launched at every second cycle
+       after the fill reads the top node, reads around two advances in every
+       free miss-table entry, two misses back to back with one free miss-table
+       or spill-queue entry, lookups and advances of the two sets of one SRAM
+       word, 24 rounds of sectors parked on a fill in every slice that resume
+       while hits keep coming, a fill while a lookup arrives every cycle (S5)
    * - ``+test=evict``
      - R3 (miss stream over four sets whose ways are all dirty), re-reads of
        the evicted regions, R4 (re-read of an evicted dirty region under 40
        clean misses, at four table timings; it must finish within 6,000 cycles
-       and before the clean stream), heavy back-pressure on both ports
+       and before the clean stream), heavy back-pressure on both ports, S2 (a
+       miss waiting for a way in a set of four pending advances, with misses
+       into all-dirty sets around the installs, at three table delays), C1 (a
+       new miss of the same set after each fill, at five delays after the
+       top-node read, with the waiting miss in miss-table entries 4 to 7 and
+       a miss of an idle set behind it)
    * - ``+test=tamper_fill``
      - R7 on the fill path: a changed leaf, then a changed top node. Reads
        waiting on the walk fail, ``STATUS.INTEGRITY`` is set, later requests are
        refused, and a core reset clears the error.
    * - ``+test=tamper_spill``
      - R7 on the spill path: a changed level-1 node over a dirty region that is
-       then evicted
+       then evicted. S3: a spill reads and writes each of its ten nodes once,
+       and a whole path replayed from an older spill is caught at the root. A
+       leaf shared by a dirty and a cold region changed under a spill, and
+       after a core reset under a fill.
    * - ``+test=core_reset``
      - Core reset in mid-traffic, the first request after it, R6 (replay after a
        core reset, key write refused while enabled, re-arming with a new key),
-       core reset during a register read, back-to-back minimum-length resets
+       core reset during a register read, back-to-back minimum-length resets,
+       C2 (a request and a table request held valid while the pin falls at
+       0.1, 0.5 and 0.99 ns after an edge)
    * - ``+test=reg_reset``
      - Register reset in mid-traffic asserted 50 ps before a ``reg_clk_out``
-       edge, register reset during a spill with a parked read, register reset
-       during a register read, the first register access after it
+       edge, and 10 ps and 200 ps before and 10 ps after one (S6), register
+       reset during a spill with a parked read (S4), register reset during a
+       register read, the first register access after it
    * - ``+test=xbar_reset +verilator+rand+reset+2``
      - Crossbar reset alone in mid-traffic, all three resets together at their
        minimum length, from a random start state
@@ -153,6 +176,143 @@ Runs
 
 The four-state simulator starts the ``+verilator+rand+reset+2`` run from a random
 state of ``mie_top`` instead, using the option in ``tools/``.
+
+Review cases
+------------
+
+Each id of the Design review and each bench test of the protocol models
+(Protocol models, "Bench tests") maps to one named test. A line of this table
+is printed as ``CASE <id> <test> PASS`` by the run that holds the test. R10 and
+R11 concern the floorplan and are not checked by the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Test
+     - Run
+     - What it checks
+   * - R1, ``cold_advance_split``
+     - ``cold_advance_split``
+     - ``directed``
+     - A write joined behind an advance of a missing region is tagged at v + 1
+       and reads back, the read before it stays at v
+   * - R2, ``install_neighbour``
+     - ``fill_edge``
+     - ``directed``
+     - Two reads launched 0 to 38 cycles after the fill reads the top node,
+       with an advance waiting, both pass. Also lookups every cycle at table
+       delays 2 to 9.
+   * - ``advance_before_fill_answer``
+     - ``fill_edge``
+     - ``directed``
+     - An advance launched 0 to 38 cycles after the top-node read of a region
+       with one waiting read. The read after it uses v + 1, and the region
+       refills at v + 1 after it is evicted.
+   * - R3
+     - ``all_dirty_stream``
+     - ``evict``
+     - 24 misses into four sets of dirty ways complete, at least 8 spills
+   * - R4, ``spill_then_refill``
+     - ``spill_then_refill``
+     - ``evict``
+     - The re-read of an evicted dirty region finishes within 6,000 cycles and
+       before 40 clean misses, its leaf is read only after the spill wrote it,
+       and it passes
+   * - R5
+     - ``set_overflow``
+     - ``directed``
+     - Five advanced regions of one set all read back at version 1
+   * - R6
+     - ``replay_after_core_reset``
+     - ``core_reset``
+     - After a core reset an old tag is refused until a new key is armed, and
+       fails under the new key
+   * - R7
+     - ``tampered_fill``, ``tampered_spill``
+     - ``tamper_fill``, ``tamper_spill``
+     - A changed leaf, top node or level-1 node is caught by the walk that
+       reads it
+   * - R8
+     - ``ring_rate``
+     - ``workload``
+     - At least 990 sectors per 1,000 cycles with six round units
+   * - R9
+     - ``out_of_range``
+     - ``basic``
+     - Advances and writes above 4 GiB give RANGE and leave the aliased region
+       at its version; region 0xFFFFF works and spills inside the table
+   * - S1
+     - ``triple_advance``
+     - ``directed``
+     - Three advances of a cold region on successive cycles give version 3,
+       in the cache and after a refill
+   * - ``cold_triple_advance``
+     - ``triple_advance``
+     - ``directed``
+     - Reads between three advances of a cold region use v to v + 3, and the
+       intake stalls behind the third advance until the fill is back
+   * - S2
+     - ``retry_with_spill``
+     - ``evict``
+     - A miss that waited for a way in a set of four pending advances passes
+       while misses with dirty victims are in flight, and every region of the
+       five sets refills at its version
+   * - S3
+     - ``spill_read_once``, ``stale_path``
+     - ``tamper_spill``
+     - A spill reads and writes each node of its path once. A whole path
+       replayed from an older spill sets ``STATUS.INTEGRITY``, and every later
+       read of the region and of regions under that path is refused.
+   * - S4
+     - ``reg_reset_during_spill``
+     - ``reg_reset``
+     - The parked read passes, ``STATUS.KEY_LOADED`` and ``TBL_BASE`` read 0,
+       and the region later refills at its version from the captured base
+   * - S5
+     - ``fill_under_stream``
+     - ``directed``
+     - A fill completes within 1,500 cycles under a write every cycle
+   * - S6
+     - ``reg_reset_near_edge``
+     - ``reg_reset``
+     - Register resets falling 50 ps, 10 ps and 200 ps before and 10 ps after
+       a ``reg_clk_out`` edge lose and repeat no response
+   * - C1
+     - ``waiting_miss``
+     - ``evict``
+     - With four reads pending in a set and a fifth waiting, a new miss of the
+       set follows each top-node read at delays of 16 to 32 cycles. The
+       waiting read, and a miss of an idle set sent behind it, must finish
+       before the third new miss.
+   * - C2
+     - ``reset_under_request``
+     - ``core_reset``
+     - With a request and a table request held valid, nothing is taken and
+       ``mc_tbl_req_valid`` is low from the third edge after the pin falls
+   * - ``handles_full``
+     - ``handles_full``
+     - ``directed``
+     - Eight regions with reads around two advances each, then one more
+       miss. Every read uses its own version, and the last miss is taken only
+       after a fill has come back.
+   * - ``free_entry_edge``
+     - ``free_entry_edge``
+     - ``directed``
+     - Two misses on successive cycles with one free miss-table entry, then
+       with about one free spill-queue entry. All pass and every dirty region
+       refills at its version.
+   * - ``word_neighbour``
+     - ``word_neighbour``
+     - ``directed``
+     - 48 alternating advances and lookups of two sets of one SRAM word, warm
+       and cold. Both regions read back and refill at their versions.
+   * - ``tamper_shared_node``
+     - ``shared_leaf``
+     - ``tamper_spill``
+     - A leaf shared by a dirty and a cold region is changed. The spill of the
+       dirty region, and after a core reset the fill of the cold one, set
+       ``STATUS.INTEGRITY``, and no later read of either passes.
 
 Checks
 ------
@@ -194,10 +354,12 @@ Checks
      - AXI master
    * - In a core reset, ``mc_req_ready``, ``mc_rsp_valid``,
        ``mc_tbl_req_valid`` and ``reg_clk_out`` low; in a register reset, the
-       AXI ready and response valid outputs low. The synchronizer output
-       falls on the second edge after the pin and the registers clear on the
-       third, so outputs are judged from the fourth edge (``reg_clk_out`` from
-       the fifth).
+       AXI ready and response valid outputs low. A reset takes effect on the
+       second edge after the pin falls, so outputs are judged from the third
+       edge, which samples the first cycle in reset (``reg_clk_out`` from the
+       fourth, because the divider clears on the third). In the power-up reset
+       the registers hold no value before they clear, so there the outputs are
+       judged one edge later.
      - Testbench top
    * - ``STATUS.BUSY`` set while a miss waits on a slow table, clear when idle;
        ``STATUS.KEY_LOADED`` only after all four key words
@@ -224,8 +386,53 @@ Measured figures
      - 33
      - ``+test=latency``, Verilator and four-state simulator
    * - Time of all twelve runs
-     - 8.6 s
+     - 16.0 s
      - Verilator, one thread each, without the build
+   * - Time of all twelve runs
+     - 11.2 s
+     - Four-state simulator, as reported by ``tb/run.sh``
+   * - Mutants caught
+     - 27 of 30, 18 of 20 in control logic
+     - Sign-off mutant check, 411 s wall time (see Mutants)
+
+Mutants
+-------
+
+The mutant check of the sign-off configuration draws 30 mutants over all
+modules and 20 in control logic. The twelve runs catch 27 of 30 and 18 of 20,
+against bars of 26 and 14. The run needs every run to pass with no mutant, so
+it was made with the response-valid part of the register-reset check judged
+from the fourth edge (see Known misses). These mutants survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - ``answer_valid`` stuck at 1 in the intake's ``answer_match``
+     - An advance could finish early only if the answer register still held
+       an answer with the advance's own ticket. Tickets are issued in order,
+       so the last answer never carries the next advance's ticket.
+   * - Clock enable of store entry 5 in slice 2 stuck at 1
+     - The entry is reloaded by every buffered deal, which matters only when
+       it holds a deal while another one is buffered, that is, with six
+       deals queued behind absorption reads in that slice. Parked sectors
+       resuming under hits did not get there.
+   * - Dealer pointer bit 1 stuck at 1
+     - It changes which slice takes a sector. Every slice gives the same
+       result in the same number of cycles, so the ports do not show it.
+   * - Settle count starting at 2 instead of 0
+     - Arming is allowed two core cycles earlier after a core reset. Only a
+       power-up state with ``CTRL.ENABLE`` and all four key flags set could
+       arm the engine in those two cycles, and the random starts of the bench
+       did not give one.
+   * - One of the eight miss-table compares of ``set_waiting`` stuck at 1
+     - A new miss of another set then waits without a way behind a waiting
+       miss in that entry and is never retried, so the run would hang.
+       ``waiting_miss`` places the waiting miss in entries 4 to 7 and does not
+       catch it, so the mutated copy is likely one of entries 0 to 3. A test
+       with four older misses of other sets filled first would place the
+       waiting miss there.
 
 Open questions in the specification
 -----------------------------------
@@ -233,13 +440,10 @@ Open questions in the specification
 Where the interface document is silent, the bench tests the reading that a user
 would expect:
 
-- A request to an unarmed engine with an address at or above 4 GiB, or with
-  opcode 3, is expected to be REFUSED, not RANGE, because the intake refuses at
-  once when the engine is not armed.
-- A register reset clears the key registers, but ``STATUS.KEY_LOADED`` is
-  defined against the last core reset. The bench always writes all four key
-  words again before it sets ``CTRL.ENABLE`` on an unarmed engine, so it does
-  not depend on the answer.
+- A request taken on the second edge after ``core_rst_n`` falls, the edge on
+  which the reset takes effect, is treated as in flight: it may be lost. Only
+  a transfer on a later edge is an error. The current design still takes a
+  request and offers a table request on that edge when it has one.
 - The cycle in which an integrity error takes effect is not visible. Between
   a tamper and the first read of ``STATUS.INTEGRITY`` as 1, the bench accepts
   the predicted result, FAIL or REFUSED (tag zero). It insists on FAIL for
@@ -256,9 +460,19 @@ would expect:
 Known misses
 ------------
 
-None of the twelve runs fails against the current RTL, in Verilator or in the
-four-state simulator. Each run was also repeated in Verilator from two more
-random start states and from all ones, and passed.
+``+test=reset_sweep`` fails against the current RTL, in Verilator and in the
+four-state simulator. When the register reset falls while a write response
+waits, ``axi_bvalid`` is still 1 on the third ``reg_clk_out`` edge, the first
+edge of the cycle in which the reset has taken effect:
+
+.. code-block:: text
+
+   ERROR: [3228500] register port active on edge 3 of a register reset: awready 0 wready 0 arready 0 bvalid 1 rvalid 0
+
+The ready outputs are already low on that edge. ``axi_bvalid`` and
+``axi_rvalid`` come straight from registers that clear on the third edge, so
+they are low only from the fourth. The other eleven runs pass in both
+simulators.
 
 These are not covered:
 

@@ -33,6 +33,19 @@ module mie_table_memory
     bit  last_write;
     int  reads_of [int unsigned];
     int  writes_of [int unsigned];
+    longint cycle;
+    longint top_response_cycle;
+    int  top_responses;
+    longint top_cycles [$];
+    int  log_number [$];
+    bit  log_write [$];
+    bit  log_on = 1'b0;
+
+    // Stale copies returned instead of the stored nodes while replay_on is set
+    logic [255:0] replay [int unsigned];
+    bit  replay_on = 1'b0;
+    int  replay_trigger = -1;
+    int  replayed;
 
     bit           busy;
     int           countdown;
@@ -58,6 +71,10 @@ module mie_table_memory
         writes = 0;
         errors = 0;
         held_valid = 1'b0;
+        cycle = 0;
+        top_response_cycle = 0;
+        top_responses = 0;
+        replayed = 0;
     end
 
     function automatic logic [255:0] peek(int unsigned number);
@@ -71,6 +88,18 @@ module mie_table_memory
         nodes.delete();
         reads_of.delete();
         writes_of.delete();
+        replay.delete();
+        replay_on = 1'b0;
+        replay_trigger = -1;
+    endfunction
+
+    function automatic void snapshot(int unsigned number);
+        replay[number] = peek(number);
+    endfunction
+
+    function automatic void clear_log();
+        log_number.delete();
+        log_write.delete();
     endfunction
 
     function automatic void tamper(int unsigned number, int word, logic [63:0] value);
@@ -115,6 +144,8 @@ module mie_table_memory
     endfunction
 
     always @(posedge clk) begin
+        cycle++;
+
         // request payload held while stalled
         if (core_reset_window) begin
             held_valid = 1'b0;
@@ -136,6 +167,11 @@ module mie_table_memory
                 rsp_valid <= 1'b1;
                 rsp_data  <= pending_valid ? pending_data : {8{32'hDEAD_BEEF}};
                 busy = 1'b0;
+                if (pending_valid && last_number == NODE_COUNT - 1) begin
+                    top_responses++;
+                    top_response_cycle = cycle;
+                    top_cycles.push_back(cycle);
+                end
             end
         end
 
@@ -158,6 +194,10 @@ module mie_table_memory
                                 req_write ? req_data : peek(number));
             last_number = number;
             last_write = req_write;
+            if (log_on) begin
+                log_number.push_back(number);
+                log_write.push_back(req_write);
+            end
             if (req_write) begin
                 writes++;
                 if (!writes_of.exists(number)) writes_of[number] = 0;
@@ -170,6 +210,11 @@ module mie_table_memory
                 if (!reads_of.exists(number)) reads_of[number] = 0;
                 reads_of[number] += 1;
                 pending_data = peek(number);
+                if (replay_trigger >= 0 && number == replay_trigger) replay_on = 1'b1;
+                if (replay_on && replay.exists(number)) begin
+                    pending_data = replay[number];
+                    replayed++;
+                end
                 pending_valid = 1'b1;
             end
             busy = 1'b1;

@@ -231,26 +231,50 @@ module mie_tb;
     int reg_reset_edges = 0;
     int reset_port_errors = 0;
 
-    // The synchronizer output falls on the second edge and the registers clear
-    // on the third, so outputs are judged from the fourth edge (the divider from the fifth).
+    // A reset takes effect on the second edge after the pin falls, so the
+    // outputs sampled on the third edge belong to the first cycle in reset.
+    // The divider clears on that edge and reg_clk_out is judged one edge later.
+    // In the power-up reset the outputs mean nothing until the registers have
+    // cleared, so they are judged from the fourth edge there.
+    int  first_judged = 4;
+    bit  transfer_watch = 1'b0;
+    int  transfer_errors = 0;
+    int  last_transfer_edge = 0;
+
     always @(posedge core_clk) begin
         core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
-        if (core_reset_edges > 3 && (mc_req_ready !== 1'b0 || mc_rsp_valid !== 1'b0 || mc_tbl_req_valid !== 1'b0)) begin
+        if (core_reset_edges >= first_judged && (mc_req_ready !== 1'b0 || mc_rsp_valid !== 1'b0 || mc_tbl_req_valid !== 1'b0)) begin
             $display("ERROR: [%0t] in core reset: mc_req_ready %b mc_rsp_valid %b mc_tbl_req_valid %b", $realtime,
                      mc_req_ready, mc_rsp_valid, mc_tbl_req_valid);
             reset_port_errors++;
         end
-        if (core_reset_edges > 4 && reg_clk_out !== 1'b0) begin
+        if (core_reset_edges > first_judged && reg_clk_out !== 1'b0) begin
             $display("ERROR: [%0t] reg_clk_out not low in core reset", $realtime);
             reset_port_errors++;
+        end
+
+        // Nothing may be taken in the cycles after the edge on which the reset takes effect.
+        // A transfer on that edge itself is still in flight and may be lost.
+        if (transfer_watch && core_reset_edges > 0) begin
+            if (mc_req_valid === 1'b1 && mc_req_ready === 1'b1) last_transfer_edge = core_reset_edges;
+            if (core_reset_edges > 2 && mc_req_valid === 1'b1 && mc_req_ready !== 1'b0) begin
+                $display("ERROR: [%0t] request taken on edge %0d after core_rst_n fell", $realtime, core_reset_edges);
+                transfer_errors++;
+            end
+            if (core_reset_edges > 2 && mc_tbl_req_valid !== 1'b0) begin
+                $display("ERROR: [%0t] mc_tbl_req_valid %b on edge %0d after core_rst_n fell", $realtime,
+                         mc_tbl_req_valid, core_reset_edges);
+                transfer_errors++;
+            end
         end
     end
 
     always @(posedge reg_clk_out) begin
         reg_reset_edges = reg_rst_n ? 0 : reg_reset_edges + 1;
-        if (reg_reset_edges > 3 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
-                                    axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)) begin
-            $display("ERROR: [%0t] register port active in register reset", $realtime);
+        if (reg_reset_edges >= first_judged && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
+                                                axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)) begin
+            $display("ERROR: [%0t] register port active on edge %0d of a register reset: awready %b wready %b arready %b bvalid %b rvalid %b",
+                     $realtime, reg_reset_edges, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid);
             reset_port_errors++;
         end
     end
@@ -268,7 +292,7 @@ module mie_tb;
     endfunction
 
     function automatic int total_errors();
-        return errors + reset_port_errors + u_mc.errors + u_table.errors + u_xbar.errors + u_axi.errors + u_axi.stray_responses;
+        return errors + reset_port_errors + transfer_errors + u_mc.errors + u_table.errors + u_xbar.errors + u_axi.errors + u_axi.stray_responses;
     endfunction
 
     initial begin
@@ -456,6 +480,7 @@ module mie_tb;
         repeat (RESET_CYCLES) @(posedge reg_clk_out);
         #0.1 reg_rst_n = 1'b1;
         core_cycles(4);
+        first_judged = 3;
         u_xbar.enabled = 1'b1;
         u_mc.check_x = 1'b1;
         u_table.started = 1'b1;
@@ -478,6 +503,34 @@ module mie_tb;
         if (!u_mc.status_of.exists(address)) fail($sformatf("%s: no response for 0x%010h", what, address));
         else if (u_mc.status_of[address] !== status)
             fail($sformatf("%s: status %0d for 0x%010h, expected %0d", what, u_mc.status_of[address], address, status));
+    endtask
+
+    // Named cases: one line per review id, PASS only without new errors
+    task automatic report_case(input string ids [$], input string name, input int errors_at_start);
+        foreach (ids[i]) $display("CASE %s %s %s", ids[i], name, (total_errors() == errors_at_start) ? "PASS" : "FAIL");
+    endtask
+
+    // Wait for the walker to read the top node, or give up after a limit
+    task automatic wait_top_response(input int count_before, input int limit);
+        for (int i = 0; i < limit && u_table.top_responses <= count_before; i++) @(posedge core_clk);
+        if (u_table.top_responses <= count_before) fail("no read of the top node seen");
+    endtask
+
+    // Push a region out of the cache with five clean misses to its set, then
+    // read it back, so the version must come from the table.
+    int unsigned flush_tag = 11'h600;
+
+    task automatic evict_and_check(input int unsigned regions [$], input string what);
+        int unsigned sets [$];
+        foreach (regions[i]) sets.push_back(regions[i] & 20'h1FF);
+        for (int k = 0; k < 5; k++) begin
+            foreach (sets[i]) u_mc.send_read(sector_address((flush_tag << 9) | sets[i], 0), random_data());
+            flush_tag++;
+        end
+        drain({what, ": evictions"});
+        foreach (regions[i]) u_mc.send_read(sector_address(regions[i], 121), random_data());
+        drain({what, ": refill"});
+        foreach (regions[i]) expect_status_of(sector_address(regions[i], 121), ST_OK, {what, ": refill from the table"});
     endtask
 
     // Warm regions into the version cache with one read each

@@ -32,6 +32,7 @@ task automatic test_workload();
 
     drain("workload");
     check_counters("after workload");
+    report_case('{"R8"}, "ring_rate", 0);
 endtask
 
 // Uncontended hits, one at a time
@@ -167,6 +168,8 @@ task automatic test_basic();
     u_mc.send_read(sector_address(cold, 1), data);
     drain("advance on a cold region");
 
+    test_out_of_range(key);
+
     // random traffic on eight regions
     for (int i = 0; i < 8; i++) regions.push_back(random_region());
     for (int i = 0; i < 400; i++) begin
@@ -223,12 +226,15 @@ task automatic test_directed();
     int unsigned  set_regions [$];
     int           misses_before, fills_before, misses_after, fills_after;
 
+    int           start;
+
     key = random_key();
     arm(key, {8'h00, 32'h4000_0000});
     u_table.delay_min = 8;
     u_table.delay_max = 16;
 
     // R1: read A misses, advance of the same cold region, write B; B must carry version 1
+    start = total_errors();
     region = 20'h01234;
     address_a = sector_address(region, 1);
     address_b = sector_address(region, 2);
@@ -244,6 +250,11 @@ task automatic test_directed();
     drain("R1 re-read");
     expect_status_of(address_b, ST_OK, "R1 read of B");
     expect_status_of(address_a, ST_FAIL, "R1 stale read of A");
+    report_case('{"R1", "cold_advance_split"}, "cold_advance_split", start);
+
+    test_triple_advance(key);
+    u_table.delay_min = 8;
+    u_table.delay_max = 16;
 
     // three back-to-back advances of a cold region, with writes between them
     region = 20'h02468;
@@ -270,6 +281,7 @@ task automatic test_directed();
     expect_status_of(address_c, ST_OK, "read of data written after the third advance");
 
     // R5: five misses to one set, each region advanced, then all re-read
+    start = total_errors();
     for (int k = 0; k < 5; k++) set_regions.push_back(20'h00077 + 20'(k * 512));
     foreach (set_regions[k]) u_mc.send_advance(sector_address(set_regions[k], 0));
     foreach (set_regions[k]) u_mc.send_write(sector_address(set_regions[k], 1), random_data());
@@ -279,6 +291,7 @@ task automatic test_directed();
         drain("R5 re-read");
     end
     foreach (set_regions[k]) expect_status_of(sector_address(set_regions[k], 2), ST_OK, "R5 re-read at version 1");
+    report_case('{"R5"}, "set_overflow", start);
 
     // a miss that finds every way of its set pending waits and is then served
     u_table.delay_min = 40;
@@ -297,6 +310,7 @@ task automatic test_directed();
     foreach (set_regions[k]) expect_status_of(sector_address(set_regions[k], 1), ST_OK, "miss on an all-pending set");
 
     // R2: lookups every cycle to a region whose fill is about to install, at several table delays
+    start = total_errors();
     for (int delay = 2; delay < 10; delay++) begin
         u_table.delay_min = delay;
         u_table.delay_max = delay;
@@ -308,8 +322,14 @@ task automatic test_directed();
         end
         drain("R2");
     end
+    test_fill_edge(key, start);
+    test_park_resume();
+    test_handles_full(key);
+    test_free_entry_edge(key);
+    test_word_neighbour(key);
 
     // a fill while a lookup arrives every cycle must complete before the stream ends
+    start = total_errors();
     u_table.delay_min = 4;
     u_table.delay_max = 8;
     set_regions = '{20'h00900, 20'h00901, 20'h00902, 20'h00903};
@@ -326,6 +346,7 @@ task automatic test_directed();
                        u_mc.done_cycle_of[address_a] - u_mc.accept_cycle_of[address_a]));
     else $display("fill under a lookup stream done in %0d cycles",
                   u_mc.done_cycle_of[address_a] - u_mc.accept_cycle_of[address_a]);
+    report_case('{"S5"}, "fill_under_stream", start);
 
     report_walker("directed");
     check_counters("end of directed");
@@ -339,6 +360,8 @@ task automatic test_evict();
     logic [39:0]  address_x;
     int           spills;
 
+    int           start;
+
     key = random_key();
     arm(key, {8'h00, 32'h0800_0000});
     u_table.delay_min = 1;
@@ -347,6 +370,7 @@ task automatic test_evict();
     u_mc.rsp_stall_percent = 20;
 
     // R3: four sets with every way dirty, then a miss stream into those sets
+    start = total_errors();
     for (int s = 0; s < 4; s++)
         for (int w = 0; w < 4; w++) dirty.push_back(20'h00040 + 20'(s) + 20'(w * 512));
     foreach (dirty[i]) u_mc.send_advance(sector_address(dirty[i], 0));
@@ -366,8 +390,11 @@ task automatic test_evict();
     read_counter(REG_CNT_SPILLS, spills);
     $display("spills after the all-dirty stream: %0d", spills);
     if (spills < 8) fail($sformatf("only %0d spills after a miss stream over four all-dirty sets", spills));
+    report_case('{"R3"}, "all_dirty_stream", start);
 
     // R4: an evicted dirty region read again while clean misses keep coming, at four table timings
+    start = total_errors();
+    u_table.log_on = 1'b1;
     for (int t = 0; t < 4; t++) begin
         int unsigned  region_x;
         logic [39:0]  last_clean;
@@ -378,6 +405,7 @@ task automatic test_evict();
         u_mc.send_advance(address_x);
         u_mc.send_read(address_x, random_data());
         drain("R4 set-up");
+        u_table.clear_log();
         for (int k = 1; k <= 6; k++) u_mc.send_read(sector_address(region_x + 20'(k * 512), 0), random_data());
         u_mc.send_read(address_x | 40'h20, random_data());
         for (int k = 0; k < 40; k++) u_mc.send_read(sector_address(20'h10000 + 20'(t * 4096 + k * 7), 0), random_data());
@@ -393,7 +421,10 @@ task automatic test_evict();
             if (u_mc.done_cycle_of[address_x | 40'h20] > u_mc.done_cycle_of[last_clean])
                 fail("R4: re-read finished after the whole clean miss stream");
         end
+        check_refill_after_spill(region_x);
     end
+    u_table.log_on = 1'b0;
+    report_case('{"R4", "spill_then_refill"}, "spill_then_refill", start);
     u_table.delay_min = 1;
     u_table.delay_max = 12;
 
@@ -408,6 +439,9 @@ task automatic test_evict();
     u_table.stall_percent = 0;
     u_mc.rsp_stall_percent = 0;
 
+    test_retry_with_spill(key);
+    test_waiting_miss(key);
+
     report_walker("evict");
     check_counters("end of evict");
 endtask
@@ -420,6 +454,9 @@ task automatic test_tamper_fill();
     logic [39:0]  address;
     bit           seen;
 
+    int           start;
+
+    start = total_errors();
     for (int part = 0; part < 2; part++) begin
         key = random_key();
         arm(key, {8'h00, 32'h1000_0000});
@@ -445,7 +482,11 @@ task automatic test_tamper_fill();
         u_mc.send_write(sector_address(warm_region, 1), random_data());
         u_mc.send_advance(sector_address(warm_region, 1));
         u_mc.send_read(address, random_data());
+        u_mc.send_read(40'h01_0000_0000 | address, random_data());
+        u_mc.push(OP_RESERVED, address | 40'h80, random_data(), 64'd0, TAG_GIVEN, 1'b0);
         drain("requests after an integrity error");
+        expect_status_of(40'h01_0000_0000 | address, ST_REFUSED, "out-of-range read after an integrity error");
+        expect_status_of(address | 40'h80, ST_REFUSED, "opcode 3 after an integrity error");
         expect_status_of(sector_address(warm_region, 0), ST_REFUSED, "read of a cached region after an integrity error");
         check_counters("after tampered fill");
 
@@ -454,6 +495,7 @@ task automatic test_tamper_fill();
         core_cycles(4);
         reg_expect(REG_STATUS, 32'h0, 32'h3);
     end
+    report_case('{"R7"}, "tampered_fill", start);
 endtask
 
 // R7 on the spill path: a changed level-1 node on the path of a dirty region being evicted
@@ -463,6 +505,9 @@ task automatic test_tamper_spill();
     logic [39:0]  address;
     bit           seen;
 
+    int           start;
+
+    start = total_errors();
     key = random_key();
     arm(key, {8'h00, 32'h1800_0000});
     region = 20'h00321;
@@ -493,6 +538,11 @@ task automatic test_tamper_spill();
     reg_expect(REG_STATUS, 32'h2, 32'h2);
     report_walker("tamper spill");
     check_counters("after tampered spill");
+    report_case('{"R7"}, "tampered_spill", start);
+
+    test_spill_read_once();
+    test_stale_path();
+    test_shared_leaf();
 endtask
 
 // R6: core reset alone in mid-traffic, replay afterwards, re-arming with a new key
@@ -507,6 +557,9 @@ task automatic test_core_reset();
     logic [31:0]  value;
     int           ticket;
 
+    int           start;
+
+    start = total_errors();
     key1 = random_key();
     arm(key1, {8'h00, 32'h0400_0000});
     address = sector_address(20'h00ABC, 1);
@@ -560,6 +613,7 @@ task automatic test_core_reset();
     u_mc.send_write(address, data);
     u_mc.send_read(address, data);
     drain("after re-arming");
+    report_case('{"R6"}, "replay_after_core_reset", start);
 
     // a core reset during a register read stops reg_clk_out; the read completes afterwards
     ticket = u_axi.post(1'b0, REG_CNT_WRITES, 32'd0, 4'hF);
@@ -587,6 +641,8 @@ task automatic test_core_reset();
     u_mc.send_read(address, data);
     drain("after second re-arming");
     check_counters("end of core reset");
+
+    test_reset_under_request();
 endtask
 
 // Register reset alone: accepted work completes, CTRL clears, the captured key stays
@@ -599,6 +655,9 @@ task automatic test_reg_reset();
     bit           done;
     int           ticket;
 
+    int           start;
+
+    start = total_errors();
     key = random_key();
     arm(key, {8'h00, 32'h0C00_0000});
     warm('{20'h00011, 20'h00012});
@@ -628,6 +687,9 @@ task automatic test_reg_reset();
     reg_write(REG_CTRL, 32'h1, OKAY);
     drain("after register reset");
     u_mc.rsp_stall_percent = 0;
+    test_reg_reset_edges();
+    report_case('{"S6"}, "reg_reset_near_edge", start);
+    start = total_errors();
 
     // register reset during a spill, with a read of the spilled region parked
     u_table.delay_min = 25;
@@ -648,10 +710,15 @@ task automatic test_reg_reset();
     pulse_reg_reset(RESET_CYCLES);
     drain("parked read across a register reset");
     expect_status_of(address_x | 40'h20, ST_OK, "parked read across a register reset");
+    reg_expect(REG_STATUS, 32'h1, 32'h7);
+    reg_expect(REG_TBL_BASE_LO, 32'h0, '1);
+    reg_expect(REG_TBL_BASE_HI, 32'h0, 32'hFF);
     reg_write(REG_CTRL, 32'h1, OKAY);
     u_mc.send_write(address_x, random_data());
     u_mc.send_read(address_x, random_data());
     drain("key unchanged after register reset");
+    evict_and_check('{region}, "table base unchanged after register reset");
+    report_case('{"S4"}, "reg_reset_during_spill", start);
 
     // register reset during a register read: no response afterwards, next access works
     ticket = u_axi.post(1'b0, REG_STATUS, 32'd0, 4'hF);
@@ -837,4 +904,571 @@ task automatic test_random();
     drain("random traffic");
     report_walker("random");
     check_counters("end of random");
+endtask
+
+// R9: the table covers 4 GiB, an address above it touches nothing
+task automatic test_out_of_range(input logic [127:0] key);
+    int           start;
+    int unsigned  region;
+    logic [39:0]  address;
+    logic [255:0] data;
+
+    start = total_errors();
+    region = 20'h00042;
+    address = sector_address(region, 9);
+    data = random_data();
+    u_mc.send_write(address, data);
+    u_mc.send_advance(40'h01_0000_0000 | address);
+    u_mc.send_advance(40'h10_0000_0000 | address);
+    u_mc.send_write(40'h01_0000_0000 | sector_address(region, 10), data);
+    u_mc.push(OP_RESERVED, sector_address(region, 11), data, 64'd0, TAG_GIVEN, 1'b0);
+    u_mc.send_read_tag(address, data, sector_mac(key, address, 64'd0, data));
+    drain("R9 aliases above 4 GiB");
+    expect_status_of(40'h01_0000_0000 | address, ST_RANGE, "R9 advance at 4 GiB");
+    expect_status_of(40'h10_0000_0000 | address, ST_RANGE, "R9 advance at 64 GiB");
+    expect_status_of(sector_address(region, 11), ST_RANGE, "R9 opcode 3");
+    expect_status_of(address, ST_OK, "R9 read after out-of-range advances of its alias");
+    if (version_of(region) != 0) fail("R9: model version changed by an out-of-range advance");
+
+    // the last region of the table, and the sector just above it
+    region = 20'hFFFFF;
+    address = sector_address(region, 127);
+    u_mc.send_advance(address);
+    u_mc.send_write(address | 40'h1F, data);
+    u_mc.send_read_tag(address | 40'h1F, data, sector_mac(key, address | 40'h1F, 64'd1, data));
+    u_mc.send_read(address + 40'h20, data);
+    drain("R9 last region");
+    expect_status_of(address | 40'h1F, ST_OK, "R9 read in the last region");
+    expect_status_of(address + 40'h20, ST_RANGE, "R9 first sector above 4 GiB");
+    evict_and_check('{region}, "R9 last region");
+    report_case('{"R9"}, "out_of_range", start);
+endtask
+
+// S1 and cold_triple_advance: three advances of one cold region
+task automatic test_triple_advance(input logic [127:0] key);
+    int           start;
+    int unsigned  region;
+    logic [39:0]  address [4];
+    logic [255:0] data [4];
+    int           tops;
+
+    // back to back, nothing between them
+    start = total_errors();
+    u_table.delay_min = 6;
+    u_table.delay_max = 6;
+    region = 20'h0135A;
+    u_mc.send_advance(sector_address(region, 0));
+    u_mc.send_advance(sector_address(region, 1));
+    u_mc.send_advance(sector_address(region, 2));
+    data[0] = random_data();
+    u_mc.send_write(sector_address(region, 3), data[0]);
+    drain("S1 advances");
+    if (u_mc.last_tag !== sector_mac(key, sector_address(region, 3), 64'd3, data[0]))
+        fail("S1: write after three advances not tagged at version 3");
+    u_mc.send_read(sector_address(region, 4), random_data());
+    drain("S1 read");
+    expect_status_of(sector_address(region, 4), ST_OK, "S1 read at version 3");
+    evict_and_check('{region}, "S1");
+    report_case('{"S1"}, "triple_advance", start);
+
+    // a read after each advance, on a slow table
+    start = total_errors();
+    u_table.delay_min = 20;
+    u_table.delay_max = 20;
+    region = 20'h0246B;
+    for (int i = 0; i < 4; i++) begin
+        address[i] = sector_address(region, 20 + i);
+        data[i] = random_data();
+    end
+    tops = u_table.top_cycles.size();
+    warm('{20'h0246C});
+    for (int i = 0; i < 4; i++) begin
+        u_mc.send_read_tag(address[i], data[i], sector_mac(key, address[i], 64'(i), data[i]));
+        if (i < 3) u_mc.send_advance(sector_address(region, 30 + i));
+    end
+    for (int i = 0; i < 4; i++) u_mc.send_write(sector_address(20'h0246C, i), random_data());
+    drain("cold_triple_advance");
+    foreach (address[i]) expect_status_of(address[i], ST_OK, "read between advances of a cold region");
+
+    // the head and skid registers may take two requests behind the third advance, not all five
+    if (u_table.top_cycles.size() <= tops + 1) begin
+        fail("cold_triple_advance: no fill seen");
+    end else begin
+        longint back;
+        back = u_table.top_cycles[tops + 1];
+        $display("cold_triple_advance: fill back at cycle %0d, third advance taken at %0d, last write at %0d", back,
+                 u_mc.accept_cycle_of[sector_address(region, 32)], u_mc.accept_cycle_of[sector_address(20'h0246C, 3)]);
+        if (u_mc.accept_cycle_of[sector_address(20'h0246C, 3)] <= back)
+            fail("cold_triple_advance: the intake did not stall behind the third advance");
+    end
+    evict_and_check('{region}, "cold_triple_advance");
+    report_case('{"cold_triple_advance"}, "triple_advance", start);
+endtask
+
+// R2, install_neighbour and advance_before_fill_answer: a lookup or an
+// advance launched at each cycle around the install of a missing region
+task automatic test_fill_edge(input logic [127:0] key, input int start);
+    int unsigned regions [$];
+    int          advance_start;
+
+    u_table.delay_min = 6;
+    u_table.delay_max = 6;
+    for (int variant = 0; variant < 2; variant++) begin
+        if (variant == 1) advance_start = total_errors();
+        for (int offset = 0; offset < 40; offset += 2) begin
+            int unsigned region;
+            int          tops;
+            region = 20'h06000 + 20'(variant * 64 + offset);
+            regions.push_back(region);
+            tops = u_table.top_responses;
+            u_mc.send_read(sector_address(region, 0), random_data());
+            if (variant == 0) u_mc.send_advance(sector_address(region, 1));
+            wait_top_response(tops, 2000);
+            core_cycles(offset);
+            if (variant == 1) u_mc.send_advance(sector_address(region, 1));
+            u_mc.send_read(sector_address(region, 2), random_data());
+            u_mc.send_read(sector_address(region, 3), random_data());
+            drain("lookups around an install");
+            for (int s = 2; s < 4; s++)
+                expect_status_of(sector_address(region, s), ST_OK, "lookup around an install");
+        end
+        if (variant == 0) report_case('{"R2", "install_neighbour"}, "fill_edge", start);
+    end
+    evict_and_check(regions, "installed versions");
+    report_case('{"advance_before_fill_answer"}, "fill_edge", advance_start);
+endtask
+
+// handles_full: every entry holds reads around two advances, then one more miss
+task automatic test_handles_full(input logic [127:0] key);
+    int           start;
+    int unsigned  regions [$];
+    int           tops;
+    logic [39:0]  last;
+
+    start = total_errors();
+    u_table.delay_min = 30;
+    u_table.delay_max = 30;
+    for (int k = 0; k < 8; k++) regions.push_back(20'h07100 + 20'(k));
+    tops = u_table.top_cycles.size();
+    foreach (regions[k]) begin
+        for (int i = 0; i < 3; i++) begin
+            logic [39:0]  address;
+            logic [255:0] data;
+            address = sector_address(regions[k], i);
+            data = random_data();
+            u_mc.send_read_tag(address, data, sector_mac(key, address, 64'(i), data));
+            if (i < 2) u_mc.send_advance(sector_address(regions[k], 10 + i));
+        end
+    end
+    last = sector_address(20'h07108, 0);
+    u_mc.send_read(last, random_data());
+    drain("handles_full");
+    foreach (regions[k])
+        for (int i = 0; i < 3; i++) expect_status_of(sector_address(regions[k], i), ST_OK, "handles_full read");
+    expect_status_of(last, ST_OK, "handles_full extra miss");
+    if (u_table.top_cycles.size() <= tops) fail("handles_full: no fill seen");
+    else if (u_mc.accept_cycle_of[last] <= u_table.top_cycles[tops])
+        fail("handles_full: the extra miss was taken before any fill came back");
+    evict_and_check(regions, "handles_full");
+    report_case('{"handles_full"}, "handles_full", start);
+endtask
+
+// free_entry_edge: one free entry in the miss table or the spill queue, two new misses back to back
+task automatic test_free_entry_edge(input logic [127:0] key);
+    int           start;
+    int unsigned  dirty [$];
+
+    start = total_errors();
+    u_table.delay_min = 2;
+    u_table.delay_max = 2;
+    for (int s = 0; s < 7; s++)
+        for (int w = 0; w < 4; w++) dirty.push_back(20'h08010 + 20'(s) + 20'(w * 512));
+    foreach (dirty[i]) u_mc.send_advance(sector_address(dirty[i], 0));
+    drain("dirty sets for free_entry_edge");
+
+    // seven clean misses leave one free miss-table entry
+    u_table.delay_min = 40;
+    u_table.delay_max = 40;
+    for (int k = 0; k < 7; k++) u_mc.send_read(sector_address(20'h08100 + 20'(k), 0), random_data());
+    core_cycles(30);
+    u_mc.send_read(sector_address(20'h08110, 0), random_data());
+    u_mc.send_read(sector_address(20'h08111, 0), random_data());
+    drain("free_entry_edge miss table");
+
+    // five dirty victims queued leave one free spill-queue entry
+    for (int k = 0; k < 5; k++) u_mc.send_read(sector_address(20'h08010 + 20'(k) + 20'(8 * 512), 0), random_data());
+    core_cycles(30);
+    u_mc.send_read(sector_address(20'h08015 + 20'(8 * 512), 0), random_data());
+    u_mc.send_read(sector_address(20'h08016 + 20'(8 * 512), 0), random_data());
+    drain("free_entry_edge spill queue");
+    u_table.delay_min = 2;
+    u_table.delay_max = 2;
+    evict_and_check(dirty, "free_entry_edge");
+    report_case('{"free_entry_edge"}, "free_entry_edge", start);
+endtask
+
+// word_neighbour: two sets of one SRAM word, lookups and advances back to back
+task automatic test_word_neighbour(input logic [127:0] key);
+    int           start;
+    int unsigned  pair [$];
+
+    start = total_errors();
+    u_table.delay_min = 3;
+    u_table.delay_max = 3;
+    for (int round = 0; round < 2; round++) begin
+        pair = '{20'h090A0 + 20'(round * 2), 20'h090A1 + 20'(round * 2)};
+        if (round == 0) warm(pair);
+        for (int i = 0; i < 48; i++) begin
+            int unsigned region;
+            region = pair[i % 2];
+            if (i % 4 < 2) u_mc.send_advance(sector_address(region, i));
+            else if (i % 3 == 0) u_mc.send_write(sector_address(region, i), random_data());
+            else u_mc.send_read(sector_address(region, i), random_data());
+        end
+        drain("word_neighbour");
+        foreach (pair[i]) u_mc.send_read(sector_address(pair[i], 100), random_data());
+        drain("word_neighbour read-back");
+        foreach (pair[i]) expect_status_of(sector_address(pair[i], 100), ST_OK, "word_neighbour read-back");
+        evict_and_check(pair, "word_neighbour");
+    end
+    report_case('{"word_neighbour"}, "word_neighbour", start);
+endtask
+
+// The refill of an evicted dirty region reads its leaf only after the spill wrote it
+task automatic check_refill_after_spill(input int unsigned region);
+    int leaf;
+    int written;
+    int refill;
+    leaf = path_node(region, 0);
+    written = -1;
+    refill = -1;
+    foreach (u_table.log_number[i]) begin
+        if (u_table.log_number[i] == leaf && u_table.log_write[i] && written < 0) written = i;
+        if (u_table.log_number[i] == leaf && !u_table.log_write[i] && written >= 0) refill = i;
+    end
+    if (written < 0) fail($sformatf("spill_then_refill: no spill of region 0x%05h", region));
+    else if (refill < 0) fail($sformatf("spill_then_refill: no refill of region 0x%05h after its spill", region));
+endtask
+
+// S2: a miss waiting for a way retries while other misses with dirty victims are in flight
+task automatic test_retry_with_spill(input logic [127:0] key);
+    int           start;
+    int unsigned  everything [$];
+
+    start = total_errors();
+    u_table.stall_percent = 0;
+    u_mc.rsp_stall_percent = 0;
+    for (int round = 0; round < 3; round++) begin
+        int unsigned dirty [$];
+        int unsigned pending [$];
+        int unsigned base;
+        base = 20'h0A060 + 20'(round * 8);
+        u_table.delay_min = 2;
+        u_table.delay_max = 2;
+        for (int s = 0; s < 4; s++)
+            for (int w = 0; w < 4; w++) dirty.push_back(base + 20'(s) + 20'(w * 512));
+        foreach (dirty[i]) u_mc.send_advance(sector_address(dirty[i], 0));
+        drain("S2 dirty sets");
+
+        // four advances make every way of one set pending, a fifth region waits without a way
+        u_table.delay_min = 3 + 5 * round;
+        u_table.delay_max = 3 + 5 * round;
+        for (int w = 0; w < 5; w++) pending.push_back(base + 20'h4 + 20'(w * 512));
+        for (int w = 0; w < 4; w++) u_mc.send_advance(sector_address(pending[w], 0));
+        u_mc.send_advance(sector_address(pending[4], 0));
+        u_mc.send_read(sector_address(pending[4], 1), random_data());
+        u_mc.gap_percent = 70;
+        for (int k = 0; k < 16; k++)
+            u_mc.send_read(sector_address(base + 20'(k % 4) + 20'((4 + k / 4) * 512), 0), random_data());
+        drain("S2 retry among dirty victims");
+        u_mc.gap_percent = 0;
+        expect_status_of(sector_address(pending[4], 1), ST_OK, "S2 read of the region that waited for a way");
+        foreach (dirty[i]) everything.push_back(dirty[i]);
+        foreach (pending[i]) everything.push_back(pending[i]);
+    end
+    u_table.delay_min = 2;
+    u_table.delay_max = 2;
+    evict_and_check(everything, "S2");
+    report_case('{"S2"}, "retry_with_spill", start);
+endtask
+
+// C1: a miss waiting without a way must not lose every freed way to a newer miss
+task automatic test_waiting_miss(input logic [127:0] key);
+    int start;
+
+    start = total_errors();
+    u_table.stall_percent = 0;
+    for (int offset = 16; offset <= 32; offset += 4) begin
+        int unsigned base;
+        logic [39:0] waiting;
+        logic [39:0] elsewhere;
+        logic [39:0] newer [6];
+        base = 20'h0B0C0 + 20'(offset);
+        u_table.delay_min = 3;
+        u_table.delay_max = 3;
+
+        // misses of other sets ahead of it place the waiting miss in entries 4 to 7
+        for (int k = 0; k < (offset / 4) % 4; k++)
+            u_mc.send_read(sector_address(base + 20'h80 + 20'(k), 0), random_data());
+        for (int w = 0; w < 4; w++) u_mc.send_read(sector_address(base + 20'(w * 512), 0), random_data());
+        core_cycles(6);
+        waiting = sector_address(base + 20'(4 * 512), 0);
+        u_mc.send_read(waiting, random_data());
+
+        // a miss of an idle set is not held back by the waiting one
+        elsewhere = sector_address(base + 20'h100, 0);
+        u_mc.send_read(elsewhere, random_data());
+        for (int k = 0; k < 6; k++) begin
+            int tops;
+            tops = u_table.top_responses;
+            wait_top_response(tops, 4000);
+            core_cycles(offset);
+            newer[k] = sector_address(base + 20'((5 + k) * 512), 0);
+            u_mc.send_read(newer[k], random_data());
+        end
+        drain("C1");
+        expect_status_of(waiting, ST_OK, "C1 waiting miss");
+        expect_status_of(elsewhere, ST_OK, "C1 miss of another set");
+        if (u_mc.done_cycle_of.exists(elsewhere) && u_mc.done_cycle_of.exists(newer[2]) &&
+            u_mc.done_cycle_of[elsewhere] > u_mc.done_cycle_of[newer[2]])
+            fail("C1: a miss of another set waited behind the newer misses");
+        if (u_mc.done_cycle_of.exists(waiting) && u_mc.done_cycle_of.exists(newer[2])) begin
+            $display("C1 offset %0d: waiting miss done after %0d cycles", offset,
+                     u_mc.done_cycle_of[waiting] - u_mc.accept_cycle_of[waiting]);
+            if (u_mc.done_cycle_of[waiting] > u_mc.done_cycle_of[newer[2]])
+                fail($sformatf("C1: waiting miss finished after three newer misses of its set (offset %0d)", offset));
+        end
+    end
+    report_case('{"C1"}, "waiting_miss", start);
+endtask
+
+// S3: a spill reads every node of its path exactly once before writing it
+task automatic test_spill_read_once();
+    int           start;
+    int unsigned  region;
+    int           leaf_write;
+    int           first;
+    int           last;
+
+    start = total_errors();
+    pulse_core_reset(RESET_CYCLES);
+    default_arm();
+    u_table.delay_min = 3;
+    u_table.delay_max = 3;
+    region = 20'h00D21;
+    u_mc.send_advance(sector_address(region, 0));
+    drain("S3 dirty region");
+    u_table.clear_log();
+    u_table.log_on = 1'b1;
+    evict_and_check('{region}, "S3 spill");
+    u_table.log_on = 1'b0;
+
+    leaf_write = -1;
+    foreach (u_table.log_number[i])
+        if (leaf_write < 0 && u_table.log_write[i] && u_table.log_number[i] == path_node(region, 0)) leaf_write = i;
+    first = -1;
+    for (int i = leaf_write - 1; i >= 0 && first < 0; i--)
+        if (!u_table.log_write[i] && u_table.log_number[i] == path_node(region, 0)) first = i;
+    if (leaf_write < 1 || first < 0) begin
+        fail("S3: no spill of the dirty region seen");
+    end else begin
+        last = first + 2 * LEVELS - 1;
+        if (last >= u_table.log_number.size()) fail("S3: spill cut short");
+        else for (int level = 0; level < LEVELS; level++) begin
+            int reads_seen;
+            int writes_seen;
+            reads_seen = 0;
+            writes_seen = 0;
+            for (int i = first; i <= last; i++) begin
+                if (u_table.log_number[i] == path_node(region, level)) begin
+                    if (u_table.log_write[i]) writes_seen++;
+                    else reads_seen++;
+                end
+            end
+            if (reads_seen != 1 || writes_seen != 1)
+                fail($sformatf("S3: spill read level %0d %0d times and wrote it %0d times", level, reads_seen, writes_seen));
+        end
+    end
+    report_case('{"S3"}, "spill_read_once", start);
+endtask
+
+// S3: a whole path replayed from an older spill is caught at the root
+task automatic test_stale_path();
+    int           start;
+    int unsigned  region;
+    int unsigned  neighbours [$];
+    bit           seen;
+
+    start = total_errors();
+    u_table.delay_min = 2;
+    u_table.delay_max = 2;
+    region = 20'h00E31;
+    neighbours = '{region ^ 20'h1, region ^ 20'h8, region ^ 20'h100};
+
+    // version 1 in the table, kept as the stale copy
+    u_mc.send_advance(sector_address(region, 0));
+    drain("stale path: first advance");
+    evict_and_check('{region}, "stale path: first spill");
+    for (int level = 0; level < LEVELS; level++) u_table.snapshot(path_node(region, level));
+
+    // version 2 in the table, then 3 in the cache
+    u_mc.send_advance(sector_address(region, 0));
+    drain("stale path: second advance");
+    evict_and_check('{region}, "stale path: second spill");
+    u_mc.send_advance(sector_address(region, 0));
+    foreach (neighbours[i]) u_mc.send_advance(sector_address(neighbours[i], 0));
+    drain("stale path: third advance");
+
+    // From the spill's first read of the leaf on, the path reads return the version-1 copy.
+    // The clean misses that evict the region do not read that leaf, so they are not replayed.
+    u_table.replay_trigger = path_node(region, 0);
+    tamper_active = 1'b1;
+    integrity_expected = 1'b1;
+    for (int k = 0; k < 5; k++) begin
+        u_mc.send_read(sector_address((flush_tag << 9) | (region & 20'h1FF), 0), random_data());
+        flush_tag++;
+    end
+    drain("stale path: evictions");
+    wait_status_bit(STATUS_INTEGRITY, 40, seen);
+    if (!seen) fail("S3: STATUS.INTEGRITY not set after a replayed path");
+    if (u_table.replayed == 0) fail("S3: the replayed path was never read");
+    model_integrity = 1'b1;
+    integrity_expected = 1'b0;
+    u_mc.send_read(sector_address(region, 5), random_data());
+    foreach (neighbours[i]) u_mc.send_read(sector_address(neighbours[i], 5), random_data());
+    drain("stale path: reads after the error");
+    expect_status_of(sector_address(region, 5), ST_REFUSED, "S3 read of the spilled region");
+    foreach (neighbours[i]) expect_status_of(sector_address(neighbours[i], 5), ST_REFUSED, "S3 read of a neighbour");
+    reg_expect(REG_STATUS, 32'h2, 32'h2);
+    u_table.replay_on = 1'b0;
+    u_table.replay_trigger = -1;
+    report_case('{"S3"}, "stale_path", start);
+endtask
+
+// tamper_shared_node: a changed leaf shared by two regions, seen by a spill and by a fill
+task automatic test_shared_leaf();
+    int           start;
+    bit           seen;
+
+    start = total_errors();
+    for (int part = 0; part < 2; part++) begin
+        int unsigned dirty;
+        int unsigned cold;
+        pulse_core_reset(RESET_CYCLES);
+        default_arm();
+        u_table.delay_min = 2;
+        u_table.delay_max = 2;
+        dirty = 20'h00F40 + 20'(part * 4);
+        cold = dirty + 20'h1;
+        u_mc.send_advance(sector_address(dirty, 0));
+        drain("shared leaf: dirty region");
+        u_table.tamper(path_node(dirty, 0), 2, 64'h77);
+        integrity_expected = 1'b1;
+        if (part == 0) begin
+            // the evicting misses are filled first, then the spill walks the changed leaf
+            for (int k = 0; k < 5; k++) begin
+                u_mc.send_read(sector_address((flush_tag << 9) | (dirty & 20'h1FF), 0), random_data());
+                flush_tag++;
+            end
+            drain("shared leaf: spill");
+        end else begin
+            u_mc.send_read(sector_address(cold, 0), random_data());
+            drain("shared leaf: fill");
+            expect_status_of(sector_address(cold, 0), ST_FAIL, "read of a cold region under a changed leaf");
+        end
+        wait_status_bit(STATUS_INTEGRITY, 40, seen);
+        if (!seen) fail($sformatf("tamper_shared_node: STATUS.INTEGRITY not set (part %0d)", part));
+        model_integrity = 1'b1;
+        integrity_expected = 1'b0;
+        u_mc.send_read(sector_address(dirty, 2), random_data());
+        u_mc.send_read(sector_address(cold, 2), random_data());
+        drain("shared leaf: after the error");
+        expect_status_of(sector_address(dirty, 2), ST_REFUSED, "read of the dirty region after the error");
+        expect_status_of(sector_address(cold, 2), ST_REFUSED, "read of the cold region after the error");
+    end
+    report_case('{"tamper_shared_node"}, "shared_leaf", start);
+endtask
+
+// C2: a request and a table request held valid while core_rst_n falls
+task automatic test_reset_under_request();
+    int  start;
+    real offsets [3] = '{0.1, 0.5, 0.99};
+
+    start = total_errors();
+    foreach (offsets[k]) begin
+        bit seen;
+        pulse_core_reset(RESET_CYCLES);
+        default_arm();
+        warm('{20'h00C20});
+        u_table.enabled = 1'b0;
+        u_mc.send_read(sector_address(20'h0C021 + 20'(k), 0), random_data());
+        for (int i = 0; i < 300; i++) u_mc.send_write(sector_address(20'h00C20, i % 128), random_data());
+        seen = 1'b0;
+        for (int i = 0; i < 2000 && !seen; i++) begin
+            @(posedge core_clk);
+            seen = (mc_tbl_req_valid === 1'b1) && (mc_req_valid === 1'b1) && (mc_req_ready === 1'b1);
+        end
+        if (!seen) fail("C2: no table request held with the intake taking requests");
+        #(offsets[k]);
+        transfer_watch = 1'b1;
+        last_transfer_edge = 0;
+        core_rst_n = 1'b0;
+        core_cycles(RESET_CYCLES);
+        #0.1 core_rst_n = 1'b1;
+        transfer_watch = 1'b0;
+        $display("C2: pin fell %0.2f ns after an edge, last request taken on edge %0d", offsets[k], last_transfer_edge);
+        u_table.enabled = 1'b1;
+        u_mc.drop_queue();
+        drain("C2 after reset");
+    end
+    default_arm();
+    u_mc.send_write(sector_address(20'h00C20, 0), random_data());
+    u_mc.send_read(sector_address(20'h00C20, 0), random_data());
+    drain("C2 after re-arming");
+    report_case('{"C2"}, "reset_under_request", start);
+endtask
+
+// S6: register resets that fall just before and just after a reg_clk_out edge
+task automatic test_reg_reset_edges();
+    real offsets [3] = '{-0.01, 0.01, -0.2};
+
+    foreach (offsets[k]) begin
+        longint accepted;
+        for (int i = 0; i < 200; i++) begin
+            if (i % 4 == 0) u_mc.send_read(sector_address(20'h41000 + 20'(i), 0), random_data());
+            else u_mc.send_write(sector_address(20'h00011, i % 128), random_data());
+        end
+        accepted = u_mc.accepted;
+        while (u_mc.accepted <= accepted + 60) @(posedge core_clk);
+        @(posedge reg_clk_out);
+        #(2.0 * period_ns + offsets[k]);
+        pulse_reg_reset(RESET_CYCLES);
+        for (int i = 0; i < 20000 && u_mc.outstanding.size() != 0; i++) @(posedge core_clk);
+        if (u_mc.outstanding.size() != 0)
+            fail($sformatf("accepted work lost after a register reset %0.2f ns from an edge", offsets[k]));
+        reg_write(REG_CTRL, 32'h1, OKAY);
+        drain("register reset near an edge");
+    end
+endtask
+
+// Sectors parked on a fill in every slice resume together while hits keep coming
+task automatic test_park_resume();
+    int unsigned hot;
+    hot = 20'h0F0F0;
+    warm('{hot});
+    for (int round = 0; round < 24; round++) begin
+        int unsigned cold;
+        cold = 20'h0E800 + 20'(round);
+        u_table.delay_min = 2 + round % 5;
+        u_table.delay_max = 2 + round % 5;
+        for (int i = 0; i < 24; i++) begin
+            if (i % 2 == 0) u_mc.send_write(sector_address(cold, i), random_data());
+            else u_mc.send_read(sector_address(cold, i), random_data());
+        end
+        for (int i = 0; i < 160 + 8 * (round % 6); i++) begin
+            if (i % 3 == 0) u_mc.send_read(sector_address(hot, i % 128), random_data());
+            else u_mc.send_write(sector_address(hot, i % 128), random_data());
+        end
+        drain("parked sectors resuming under hits");
+    end
 endtask
