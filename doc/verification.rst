@@ -110,6 +110,8 @@ Runs
        of 10,000 cycles, with the design's ring of six round units (R8).
    * - ``+test=latency``
      - 60 uncontended hits, one at a time. Prints ``FIGURE hit_latency_cycles``.
+       Then 12 advances of cached regions after idle gaps, whose shortest and
+       longest response times are printed (8 to 9 cycles on the current RTL).
    * - ``+test=basic``
      - Requests before arming, the register map (SLVERR cases, read-back,
        write-only key, writes refused while enabled), arming, wrong tag, data
@@ -128,7 +130,11 @@ Runs
        free miss-table entry, two misses back to back with one free miss-table
        or spill-queue entry, lookups and advances of the two sets of one SRAM
        word, 24 rounds of sectors parked on a fill in every slice that resume
-       while hits keep coming, a fill while a lookup arrives every cycle (S5)
+       while hits keep coming, deals back to back into one slice while six
+       sectors parked on a fill read their data (the burst sent at every second
+       cycle from 0 to 46 after the fill reads the top node, four rounds at
+       each delay so that every slice takes it), a
+       fill while a lookup arrives every cycle (S5)
    * - ``+test=evict``
      - R3 (miss stream over four sets whose ways are all dirty), re-reads of
        the evicted regions, R4 (re-read of an evicted dirty region under 40
@@ -138,7 +144,8 @@ Runs
        into all-dirty sets around the installs, at three table delays), C1 (a
        new miss of the same set after each fill, at five delays after the
        top-node read, with the waiting miss in miss-table entries 4 to 7 and
-       a miss of an idle set behind it)
+       a miss of an idle set behind it), a waiting miss in entries 0 to 3 with
+       a miss of an idle set behind it that must finish within 8,000 cycles
    * - ``+test=tamper_fill``
      - R7 on the fill path: a changed leaf, then a changed top node. Reads
        waiting on the walk fail, ``STATUS.INTEGRITY`` is set, later requests are
@@ -386,23 +393,51 @@ Measured figures
      - 33
      - ``+test=latency``, Verilator and four-state simulator
    * - Time of all twelve runs
-     - 16.0 s
-     - Verilator, one thread each, without the build
+     - 20.1 s
+     - Verilator, one thread each, without the build, as reported by
+       ``tb/run.sh`` while the mutant check ran beside it
    * - Time of all twelve runs
-     - 11.2 s
+     - 13.3 s
      - Four-state simulator, as reported by ``tb/run.sh``
    * - Mutants caught
-     - 27 of 30, 18 of 20 in control logic
-     - Sign-off mutant check, 411 s wall time (see Mutants)
+     - 28 of 30, 19 of 20 in control logic
+     - Sign-off mutant check, 1,246 s wall time with two jobs (see Mutants)
+   * - Line coverage
+     - 100 % (1,047 of 1,047)
+     - Sign-off coverage check, all twelve runs
+   * - Branch coverage
+     - 100 % (563 of 563)
+     - Sign-off coverage check, all twelve runs
+
+The coverage check lists nothing as uncovered, and the sign-off configuration
+has no coverage exclusions. Two points in constant functions are not counted.
 
 Mutants
 -------
 
 The mutant check of the sign-off configuration draws 30 mutants over all
-modules and 20 in control logic. The twelve runs catch 27 of 30 and 18 of 20,
-against bars of 26 and 14. The run needs every run to pass with no mutant, so
-it was made with the response-valid part of the register-reset check judged
-from the fourth edge (see Known misses). These mutants survive:
+modules and 20 in control logic, with the default seed. The twelve runs catch
+28 of 30 and 19 of 20, against bars of 26 and 14. The run
+used the full register-reset check.
+
+Two of them are caught by tests written for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - Miss-table entry 0's compare in ``set_waiting`` stuck at 1
+     - ``evict``. A waiting miss is placed in entries 0 to 3 by first filling
+       and freeing the low entries, and a miss of an idle set sent behind it
+       never gets a way, so the wait for its response fails.
+   * - Clock enable of store entry 5 in slice 2 stuck at 1
+     - ``directed``. With three slices out of credit, a burst of deals into
+       the fourth meets six parked sectors reading their data. Entry 5 is
+       then overwritten while it still holds a deal, and that sector never
+       gets a response.
+
+These survive:
 
 .. list-table::
    :header-rows: 1
@@ -410,29 +445,25 @@ from the fourth edge (see Known misses). These mutants survive:
    * - Mutant
      - Why no run catches it
    * - ``answer_valid`` stuck at 1 in the intake's ``answer_match``
-     - An advance could finish early only if the answer register still held
-       an answer with the advance's own ticket. Tickets are issued in order,
-       so the last answer never carries the next advance's ticket.
-   * - Clock enable of store entry 5 in slice 2 stuck at 1
-     - The entry is reloaded by every buffered deal, which matters only when
-       it holds a deal while another one is buffered, that is, with six
-       deals queued behind absorption reads in that slice. Parked sectors
-       resuming under hits did not get there.
+     - The intake then takes whatever ticket sits on the answer lines as the
+       advance's answer. When idle those lines carry the ticket counter, so
+       after a gap the advance's OK leaves after 4 to 5 cycles instead of 8 to 9
+       (measured with ``latency``). The lookup has already been issued, and the
+       next advance still waits for the version partition, so every version
+       is the same. Only the response time changes, and the interface
+       document gives no latency for an advance.
    * - Dealer pointer bit 1 stuck at 1
-     - It changes which slice takes a sector. Every slice gives the same
-       result in the same number of cycles, so the ports do not show it.
+     - Each search starts at slice 2 or 3, so slices 0 and 1 take sectors only
+       when both others are out of credit. Every slice gives the same result
+       in the same number of cycles, and the sustained rate stays at 1000
+       sectors per 1,000 cycles.
    * - Settle count starting at 2 instead of 0
-     - Arming is allowed two core cycles earlier after a core reset. Only a
-       power-up state with ``CTRL.ENABLE`` and all four key flags set could
-       arm the engine in those two cycles, and the random starts of the bench
-       did not give one.
-   * - One of the eight miss-table compares of ``set_waiting`` stuck at 1
-     - A new miss of another set then waits without a way behind a waiting
-       miss in that entry and is never retried, so the run would hang.
-       ``waiting_miss`` places the waiting miss in entries 4 to 7 and does not
-       catch it, so the mutated copy is likely one of entries 0 to 3. A test
-       with four older misses of other sets filled first would place the
-       waiting miss there.
+     - Arming is allowed two core cycles earlier after a core reset, and a key
+       strobe is taken on the first edge after it. ``KEY_LOADED`` is cleared
+       in the reset and needs four register writes afterwards, so arming
+       cannot come earlier. From the RTL, a strobe can still be high on that
+       first edge only when its key write was accepted after ``core_rst_n``
+       fell, which the interface document treats as in flight.
 
 Open questions in the specification
 -----------------------------------
@@ -460,19 +491,9 @@ would expect:
 Known misses
 ------------
 
-``+test=reset_sweep`` fails against the current RTL, in Verilator and in the
-four-state simulator. When the register reset falls while a write response
-waits, ``axi_bvalid`` is still 1 on the third ``reg_clk_out`` edge, the first
-edge of the cycle in which the reset has taken effect:
-
-.. code-block:: text
-
-   ERROR: [3228500] register port active on edge 3 of a register reset: awready 0 wready 0 arready 0 bvalid 1 rvalid 0
-
-The ready outputs are already low on that edge. ``axi_bvalid`` and
-``axi_rvalid`` come straight from registers that clear on the third edge, so
-they are low only from the fourth. The other eleven runs pass in both
-simulators.
+All twelve runs pass against the current RTL, in Verilator and in the
+four-state simulator, with the register-reset check judging ``axi_bvalid`` and
+``axi_rvalid`` from the third edge like the ready outputs.
 
 These are not covered:
 

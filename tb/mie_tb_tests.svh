@@ -56,6 +56,26 @@ task automatic test_latency();
     reg_expect(REG_CNT_FILLS, 32'd3, '1);
     reg_expect(REG_CNT_SPILLS, 32'd0, '1);
     $display("FIGURE hit_latency_cycles %0d", u_mc.max_latency);
+
+    // advances of cached regions, one at a time, after an idle gap
+    begin
+        longint shortest;
+        longint longest;
+        shortest = 1000;
+        longest = 0;
+        for (int i = 0; i < 12; i++) begin
+            logic [39:0] address;
+            longint      cycles;
+            address = sector_address(regions[i % 3], 64 + i);
+            core_cycles(8);
+            u_mc.send_advance(address);
+            drain("advance latency");
+            cycles = u_mc.done_cycle_of[address] - u_mc.accept_cycle_of[address];
+            if (cycles < shortest) shortest = cycles;
+            if (cycles > longest) longest = cycles;
+        end
+        $display("advance response after %0d to %0d cycles", shortest, longest);
+    end
     if (u_mc.latency_samples != 60) fail($sformatf("latency measured on %0d of 60 requests", u_mc.latency_samples));
     if (u_mc.max_latency > HIT_LATENCY_LIMIT)
         fail($sformatf("hit latency %0d cycles above the limit of %0d", u_mc.max_latency, HIT_LATENCY_LIMIT));
@@ -324,6 +344,7 @@ task automatic test_directed();
     end
     test_fill_edge(key, start);
     test_park_resume();
+    test_slice_burst();
     test_handles_full(key);
     test_free_entry_edge(key);
     test_word_neighbour(key);
@@ -441,6 +462,7 @@ task automatic test_evict();
 
     test_retry_with_spill(key);
     test_waiting_miss(key);
+    test_waiting_low_entry();
 
     report_walker("evict");
     check_counters("end of evict");
@@ -1471,4 +1493,96 @@ task automatic test_park_resume();
         end
         drain("parked sectors resuming under hits");
     end
+endtask
+
+// A miss of an idle set is not held back by a waiting miss in miss-table entries 0 to 3
+task automatic test_waiting_low_entry();
+    u_table.stall_percent = 0;
+    u_mc.rsp_stall_percent = 0;
+    for (int position = 0; position < 4; position++) begin
+        int unsigned base;
+        logic [39:0] first [4];
+        logic [39:0] waiting;
+        logic [39:0] elsewhere;
+        longint      wait_cycles;
+        base = 20'h1D0D0 + 20'(position * 8);
+
+        // Misses of other sets take entries 0 to 3 and the four misses of the
+        // set take entries 4 to 7. The slow table keeps the set pending after
+        // the first four have been answered and their entries freed.
+        u_table.delay_min = 20;
+        u_table.delay_max = 20;
+        for (int k = 0; k < 4; k++) begin
+            first[k] = sector_address(base + 20'h80 + 20'(k), 0);
+            u_mc.send_read(first[k], random_data());
+        end
+        for (int w = 0; w < 4; w++) u_mc.send_read(sector_address(base + 20'(w * 512), 0), random_data());
+        for (int i = 0; i < 4000 && !u_mc.done_cycle_of.exists(first[3]); i++) @(posedge core_clk);
+        if (!u_mc.done_cycle_of.exists(first[3]))
+            fail($sformatf("entries 0 to 3 not free after 4000 cycles before placing the waiting miss in entry %0d", position));
+
+        // fresh misses refill the entries below the waiting one
+        for (int k = 0; k < position; k++) u_mc.send_read(sector_address(base + 20'h90 + 20'(k), 0), random_data());
+        waiting = sector_address(base + 20'(4 * 512), 0);
+        u_mc.send_read(waiting, random_data());
+        elsewhere = sector_address(base + 20'h100, 0);
+        u_mc.send_read(elsewhere, random_data());
+        drain("waiting miss in a low entry");
+        expect_status_of(waiting, ST_OK, "waiting miss in a low entry");
+        expect_status_of(elsewhere, ST_OK, "miss of an idle set behind a waiting miss");
+        if (u_mc.done_cycle_of.exists(elsewhere)) begin
+            wait_cycles = u_mc.done_cycle_of[elsewhere] - u_mc.accept_cycle_of[elsewhere];
+            $display("miss of an idle set behind a waiting miss in entry %0d done in %0d cycles", position, wait_cycles);
+            if (wait_cycles > 8000)
+                fail($sformatf("miss of an idle set took %0d cycles behind a waiting miss in entry %0d", wait_cycles, position));
+        end
+    end
+endtask
+
+// Deals back to back into one slice while its ring absorbs
+task automatic test_slice_burst();
+    int unsigned hot;
+    int          round;
+
+    hot = 20'h0D0D0;
+    warm('{hot});
+    u_table.stall_percent = 0;
+    u_mc.rsp_stall_percent = 0;
+    u_table.delay_min = 4;
+    u_table.delay_max = 4;
+
+    // Sectors are dealt round-robin while every slice has credit. In each
+    // group of four the first sector goes to one slice and the other three
+    // park on a second cold region whose fill runs last, so three slices are
+    // out of credit. The first slice holds six sectors parked on the first
+    // fill, which enter its ring on successive cycles, and a burst of hits
+    // sent at a swept delay after that fill's top-node read is dealt to it
+    // while those six read their data. The last deal of a round goes to that
+    // slice, so the next round starts one slice further on.
+    round = 0;
+    for (int delay = 0; delay < 48; delay += 2) begin
+        for (int slice = 0; slice < 4; slice++) begin
+            int unsigned first;
+            int unsigned second;
+            int          tops;
+            first = 20'h0D200 + 20'(round);
+            second = 20'h0D300 + 20'(round);
+            round++;
+            tops = u_table.top_responses;
+            for (int group = 0; group < 12; group++) begin
+                if (group < 6) u_mc.send_write(sector_address(first, group), random_data());
+                else u_mc.send_read(sector_address(hot, group), random_data());
+                for (int k = 1; k < 4; k++) u_mc.send_write(sector_address(second, group * 4 + k), random_data());
+            end
+            wait_top_response(tops, 2000);
+            core_cycles(delay);
+            for (int i = 0; i < 8; i++) begin
+                if (i % 2 == 0) u_mc.send_write(sector_address(hot, 16 + i), random_data());
+                else u_mc.send_read(sector_address(hot, 16 + i), random_data());
+            end
+            drain("deals into one slice");
+        end
+    end
+    u_table.delay_min = 2;
+    u_table.delay_max = 2;
 endtask
