@@ -36,7 +36,6 @@ FLOW_FLOOR_INPUTS    = $(call FLOW_STAMPS,$1)/import $(FLOW_ROOT)/flow/$1/config
 FLOW_PLACE_INPUTS    = $(call FLOW_STAMPS,$1)/floorplan $(addprefix $(FLOW_ROOT)/flow/scripts/,pins.tcl scan_stitch.tcl net_layers.tcl spares.tcl write_def.tcl dont_use.tcl)
 FLOW_CHECK_INPUTS    = $(call FLOW_STAMPS,$1)/place $(FLOW_ROOT)/flow/scripts/check_place.tcl \
                        $(FLOW_ROOT)/scripts/check_floorplan.py
-FLOW_ABSTRACT_INPUTS = $(call FLOW_STAMPS,$1)/place
 
 # Run $3 unless the stamp $1 already holds the hash of the files $2.
 define flow_if_changed
@@ -104,7 +103,8 @@ $(FLOW_BUILD_ROOT)/%/stamps/check: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
 
 # Clock tree from the placement, then its skew, latency and slack.
 $(FLOW_BUILD_ROOT)/%/stamps/cts: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
-	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/place $(addprefix $(FLOW_ROOT)/flow/scripts/,cts_pre.tcl cts_post.tcl report_cts.tcl), \
+	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/place $(addprefix $(FLOW_ROOT)/flow/scripts/,cts_pre.tcl cts_post.tcl scan_leaf_order.tcl clock_sources.tcl report_cts.tcl) \
+	    $(FLOW_ROOT)/flow/$*/config.mk $(FLOW_ROOT)/flow/$*/plan.tcl, \
 	  $(call FLOW_ORFS,$*) do-4_1_cts do-4_cts && \
 	  $(call FLOW_WRITE_DEF,$*,4_cts) && \
 	  $(call FLOW_ORFS,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_cts.tcl RUN_LOG_NAME_STEM=4_report \
@@ -127,15 +127,52 @@ $(FLOW_BUILD_ROOT)/%/stamps/groute: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
 
 # Partition views for the top: LEF, and Liberty written one corner a session,
 # since with both corners loaded the fast view takes the slow clock-to-output.
-# The views come from an SDC without set_driving_cell, which would otherwise
-# count the driver of the clock port into every arc.
-$(FLOW_BUILD_ROOT)/%/stamps/abstract: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
+# They come from the clock tree's database, so that the views hold the
+# partition's clock latency, and from an SDC without set_driving_cell, which
+# would otherwise count the driver of the clock port into every arc.
+FLOW_ABSTRACT_INPUTS = $(call FLOW_STAMPS,$1)/cts
+
+$(FLOW_BUILD_ROOT)/%/stamps/abstract: $(FLOW_BUILD_ROOT)/%/stamps/cts FORCE
 	$(call flow_if_changed,$@,$(call FLOW_ABSTRACT_INPUTS,$*), \
-	  cp $(call FLOW_RESULTS,$*)/3_place.odb $(call FLOW_RESULTS,$*)/3_abstract.odb && \
-	  grep -v '^set_driving_cell' $(call FLOW_RESULTS,$*)/3_place.sdc > $(call FLOW_RESULTS,$*)/3_abstract.sdc && \
-	  $(call FLOW_ORFS,$*) ABSTRACT_SOURCE=3_abstract CORNERS=slow do-generate_abstract > /dev/null && \
-	  $(call FLOW_ORFS,$*) ABSTRACT_SOURCE=3_abstract CORNERS=fast do-generate_abstract > /dev/null && \
+	  cp $(call FLOW_RESULTS,$*)/4_cts.odb $(call FLOW_RESULTS,$*)/4_abstract.odb && \
+	  grep -v '^set_driving_cell' $(call FLOW_RESULTS,$*)/4_cts.sdc > $(call FLOW_RESULTS,$*)/4_abstract.sdc && \
+	  $(call FLOW_ORFS,$*) ABSTRACT_SOURCE=4_abstract CORNERS=slow do-generate_abstract > /dev/null && \
+	  $(call FLOW_ORFS,$*) ABSTRACT_SOURCE=4_abstract CORNERS=fast do-generate_abstract > /dev/null && \
 	  ls -l $(call FLOW_RESULTS,$*)/$*.lef $(call FLOW_RESULTS,$*)/$*_slow.lib $(call FLOW_RESULTS,$*)/$*_fast.lib)
+
+# Global route of the tree, with repair on its parasitics; the slack on
+# routed wires lands in grt.rpt. Detailed routing, with antenna repair,
+# follows only when that shows no overflow and timing nearly met.
+FLOW_LOG = $(call FLOW_BUILD,$1)/logs/asap7/$1/base/$2.log
+FLOW_REPORTS = $(call FLOW_BUILD,$1)/reports/asap7/$1/base
+
+$(FLOW_BUILD_ROOT)/%/stamps/grt: $(FLOW_BUILD_ROOT)/%/stamps/cts FORCE
+	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/cts $(addprefix $(FLOW_ROOT)/flow/scripts/,grt_post.tcl report_slack.tcl), \
+	  $(call FLOW_ORFS,$*) POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/scripts/grt_post.tcl do-5_1_grt > /dev/null && \
+	  grep -B1 -A12 "GRT-0096" $(call FLOW_LOG,$*,5_1_grt) | tail -14 > $(call FLOW_BUILD,$*)/grt.rpt && \
+	  cat $(call FLOW_REPORTS,$*)/5_1_grt_slack.rpt >> $(call FLOW_BUILD,$*)/grt.rpt && \
+	  cat $(call FLOW_BUILD,$*)/grt.rpt)
+
+$(FLOW_BUILD_ROOT)/%/stamps/route: $(FLOW_BUILD_ROOT)/%/stamps/grt FORCE
+	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/grt, \
+	  $(call FLOW_ORFS,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null && \
+	  grep -E "DRT-0199|Number of violations|antenna" $(call FLOW_LOG,$*,5_2_route) | tail -6)
+
+# Final database, DEF, netlist and GDS, copied to the paths that the
+# sign-off configuration names. The DEF is written again from the database,
+# since the stock one carries blockages that DEF readers refuse (write_def.tcl).
+FLOW_FINAL = $(call FLOW_BUILD,$1)/final
+
+$(FLOW_BUILD_ROOT)/%/stamps/final: $(FLOW_BUILD_ROOT)/%/stamps/route FORCE
+	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/route $(FLOW_ROOT)/flow/scripts/final_pre.tcl, \
+	  $(call FLOW_ORFS,$*) PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/scripts/final_pre.tcl do-finish do-gds > /dev/null && \
+	  mkdir -p $(call FLOW_FINAL,$*) && \
+	  $(call FLOW_ORFS,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_final \
+	    ODB_FILE=$(call FLOW_RESULTS,$*)/6_final.odb DEF_FILE=$(call FLOW_FINAL,$*)/$*.def > /dev/null && \
+	  cp $(call FLOW_RESULTS,$*)/6_final.gds $(call FLOW_FINAL,$*)/$*.gds && \
+	  cp $(call FLOW_RESULTS,$*)/6_final.odb $(call FLOW_FINAL,$*)/$*.odb && \
+	  cp $(call FLOW_RESULTS,$*)/6_final.v $(call FLOW_FINAL,$*)/$*.v && \
+	  ls -l $(call FLOW_FINAL,$*))
 
 # Early sign-off of a level on its placed DEF: constraints and taps at every
 # mode and corner, with ideal clocks. Its best verdict is PARTIAL, so the
@@ -157,7 +194,7 @@ $(addprefix early-,$(FLOW_LEVELS)): early-%: $(FLOW_BUILD_ROOT)/%/stamps/place
 $(call FLOW_STAMPS,mie_top)/import: $(foreach part,$(FLOW_PARTITIONS),$(call FLOW_STAMPS,$(part))/abstract)
 
 # stage targets per level: make place-mie_slice and so on
-$(foreach level,$(FLOW_LEVELS),$(foreach stage,import floorplan place check image abstract groute cts, \
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,import floorplan place check image abstract groute cts grt route final, \
   $(eval .PHONY: $(stage)-$(level)) \
   $(eval $(stage)-$(level): $(call FLOW_STAMPS,$(level))/$(stage))))
 
