@@ -106,11 +106,11 @@ check-channels:
 	@$(call checks_channels,$(call CHECKS_DEF,mie_top))
 
 # clock insertion delay, after the clock tree
-# Targets are NAME=PS per clock. The Floorplan document states none yet, so
-# every clock fails until they are derived there.
-CHECKS_LATENCY_TARGETS_mie_slice ?=
-CHECKS_LATENCY_TARGETS_mie_version ?=
-CHECKS_LATENCY_TARGETS_mie_top ?=
+# Targets are NAME=PS per clock, the caps of the Floorplan document (Clock
+# plan).
+CHECKS_LATENCY_TARGETS_mie_slice ?= core_clk=400
+CHECKS_LATENCY_TARGETS_mie_version ?= core_clk=400
+CHECKS_LATENCY_TARGETS_mie_top ?= core_clk=550 reg_clk=550 xbar_clk=400
 
 # $1 level, $2 database, $3 work folder
 checks_clocks = mkdir -p $3 && CHECKS_LEVEL=$1 CHECKS_DATABASE=$2 CHECKS_SDC=$(CHECKS_ROOT)/constraints/$1.func.sdc \

@@ -131,8 +131,11 @@ strip, the partition column and the spine.
      - port registers, intake, dealer, merge, table port, control
 
 Every partition origin lies on a 4.32 um grid in y, the common multiple of
-the row height and the M4 and M6 pitches, and on the site grid in x, so the
-blocks' rows and pins line up with the top's tracks. No channel is wider
+the row height and the M4 pitch, and on the site grid in x, so the blocks'
+rows and M4 pins line up with the top's tracks. The M6 pitch (0.064 um)
+needs 8.64 um, which ``u_slice0`` and ``u_slice2`` miss by half a pitch, so
+the slice puts its pins on M4 alone. The version partition stands on the
+8.64 um grid and keeps pins on M4 and M6. No channel is wider
 than 12 um. The crossbar stages are held in channels 1 and 2 by fences, nine of
 32 bits each per stage, in bit order under the bus pins, so that every bit
 runs straight north. Each fence is 18.36 um wide (32 bits at 0.574 um, the
@@ -379,14 +382,80 @@ crossbar stage's channel. The register clock is made by the divider and the
 test clock mux in ``u_clocks`` and forwarded on ``reg_clk_out`` at the west
 edge, beside the AXI4-Lite pins. Placement runs with ideal clocks.
 
-The slice's tree is built by the stock builder (``make cts-mie_slice``).
-Before it, ``flow/scripts/cts_pre.tcl`` prices clock wires as M5 and takes
-the SRAM's clock pin off the net, because the builder would otherwise give
-the SRAM a tree of its own, balanced apart from the registers. After it,
-``flow/scripts/cts_post.tcl`` hangs the SRAM's clock pin on the leaf net of
-the nearest register, reads the SDC again with the tree built, so that the
-port budgets count from the mean arrival, and repairs setup and hold with a
-hold margin of 10 ps. The version partition and the top have no tree yet.
+Every level's tree is built by the stock builder (``make cts-LEVEL``), the
+partitions first, because the top reads their views. Before it,
+``flow/scripts/cts_pre.tcl`` prices clock wires as M5 and takes the SRAMs'
+clock pins off their nets, because the builder would otherwise give the
+SRAMs a tree of their own, balanced apart from the registers. After it,
+``flow/scripts/cts_post.tcl`` reads the SDC again with the tree built, so
+that the port budgets count from the mean arrival, hangs each SRAM's clock
+pin back on the register tree, stitches the scan chains again in leaf order
+(see Scan) and repairs setup and hold with a hold margin of 10 ps.
+
+An SRAM's clock pin goes on the tree of the flop nearest to it, among the
+flops on the SRAM's own clock net, so that a clock gate never lies between
+them. It takes the net of that flop's branch whose arrival is nearest to a
+lead before the flop's leaf, set per level in ``plan.tcl``. The fakeram
+inputs need about 50 ps of hold. In the version partition the pins came 50
+to 90 ps after the registers on their leaves, so they take a lead of 50 ps,
+one buffer up the branch, which cut the hold buffers from 1,852 to 1,104.
+The slice takes the same lead. On its leaf the SRAM's pin loaded that leaf
+so much that its seven registers saw a clock slew of 158 ps at the typical
+corner, where sign-off allows 60 ps.
+
+Clock plan
+~~~~~~~~~~
+
+Each partition is a block of 170 um by 64 or 139 um with 4,600 to 6,500
+flops. The builder gives it six or seven buffer levels, about 300 ps at the
+slow corner. Derates of 5% each way cost up to a tenth of the part of the
+tree that two registers do not share, so we cap each partition's insertion
+delay at 400 ps at the slow corner, which holds that cost to 40 ps, the
+setup uncertainty plus 10 ps. The cap covers every clock pin, SRAMs and the
+registers behind clock gates included.
+
+At the top, the views of the partitions come from their clock-tree
+databases (``make abstract-LEVEL`` reads ``4_cts.odb``), so they carry
+each partition's insertion delay, and the builder balances the top's own
+registers to the partitions' registers behind their pins. A top register
+therefore sits at the partition's insertion delay plus the top's trunk to
+the partition pins. The trunk from the east port to the far slices is about
+220 um and four levels, about 150 ps, so ``core_clk`` at the top is capped at
+400 + 150 = 550 ps. ``reg_clk`` must meet ``core_clk``'s registers and has
+the same cap. ``xbar_clk`` drives only the 578 crossbar flops in channels 1
+and 2, 160 um apart. The builder balances both channels in one tree of six
+levels, and we cap it at the partitions' 400 ps.
+
+.. list-table:: Insertion delay caps at the slow corner (``CHECKS_LATENCY_TARGETS_*``)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Cap, ps
+   * - ``mie_slice``
+     - ``core_clk``
+     - 400
+   * - ``mie_version``
+     - ``core_clk``
+     - 400
+   * - ``mie_top``
+     - ``core_clk``, ``reg_clk``
+     - 550
+   * - ``mie_top``
+     - ``xbar_clk``
+     - 400
+
+The register clock is made from ``core_clk`` by a divider flop, its
+feedback inverter and the test clock mux, and ``reg_clk``'s own tree starts
+at the mux. The builder clocks the divider at a leaf like any other
+register, which left ``reg_clk``'s registers about 550 ps after
+``core_clk``'s, and the feedback inverter, an ``INVxp33`` that also drives
+the mux 67 um away, took 260 ps of that. ``flow/scripts/clock_sources.tcl``
+sizes that inverter up and moves the divider's clock pin up its branch of
+the ``core_clk`` tree by the difference of the two clocks' median register
+latencies (the plan's ``clock_sources``). The divider's output is then a
+clock source, which repair never pads, so its scan successor is fed through
+a buffer of its own.
 
 Scan
 ----
@@ -401,9 +470,18 @@ stitches each chain over bands 5.4 um high, counted from the scan ports. On
 each side of the ports the chain runs out through every other band and back
 through the rest, crossing each band in turn, so that it starts beside its
 scan input and ends beside its scan output. A chain never ends on a
-synchronizer's first stage. The
-scan output port, tied low in the netlist, is moved onto the last flop's
-output. Clock gates with a test enable are already in the RTL.
+synchronizer's first stage. The scan output port, tied low in the netlist,
+is moved onto the last flop's output. Clock gates with a test enable are
+already in the RTL.
+
+Once the tree is built, ``flow/scripts/scan_leaf_order.tcl`` stitches each
+chain again, with the flops of each leaf net next to each other and the
+leaves taken over the same bands by their centres. The functional SDC keeps
+the hold check on SI, and a hop between two leaves carries their skew into
+it, so a chain in band order cost the slice 1,091 hold-padded hops. In leaf
+order a leaf costs at most one such hop. Buffers that drove only a scan
+input of the old order are removed, and a scan output that the first stitch
+hung straight on a flop gets a buffer.
 
 .. list-table:: Scan chains stitched by the flow
    :header-rows: 1
@@ -422,12 +500,12 @@ output. Clock gates with a test enable are already in the RTL.
      - ``mie_version``
      - ``scan_in``, ``scan_out``
      - ``core_clk``
-     - 4,579
+     - 4,607
    * - 5
      - ``mie_top``
      - ``scan_in[5]``, ``scan_out[5]``
      - ``core_clk``
-     - 2,988
+     - 2,979
    * - 6
      - ``mie_top``
      - ``scan_in[6]``, ``scan_out[6]``
@@ -488,3 +566,17 @@ Each check is run once on a faulty copy of the slice's placement
 A global route of the placement, before the clock tree, gives the
 congestion and the slack on routed wires (``flow/scripts/global_route_trial.tcl``).
 Its database is not kept, and it stops no build.
+
+Routing
+-------
+
+After the tree, ``make grt-LEVEL`` routes globally and repairs setup and
+hold on the global route's parasitics, and ``grt.rpt`` in the level's build
+folder holds the congestion and the slack per clock and corner. Detailed
+routing (``make route-LEVEL``, with antenna repair) should start only when
+that report shows no overflow to speak of and setup nearly met.
+``make final-LEVEL`` fills, writes the final database, netlist and DEF and
+streams the GDS, to ``build/LEVEL/final/``, where the sign-off
+configuration looks for them. The SRAMs' hold-room blockages are removed
+before the final database, because a fresh session reads every filler in
+them as out of its row.

@@ -26,3 +26,16 @@ version-place-6,mie_version,placement (repair_timing) and trial global route,0.0
 top-place-11,mie_top,placement (repair_timing) and trial global route,0.057,0.000,0.006,3,not run,73513
 slice-cts-1,mie_slice,clock tree (repair_timing),0.042,0.000,0.009,not run,not run,6318
 top-place-12,mie_top,placement (repair_timing) and trial global route,0.065,0.000,0.006,1,not run,73544
+slice-cts-2,mie_slice,clock tree (repair_timing),0.034,0.000,0.009,not run,not run,not recorded
+version-cts-1,mie_version,clock tree (repair_timing),0.003,0.000,0.009,not run,not run,not recorded
+top-cts-1,mie_top,clock tree (repair_timing),-0.103,-0.108,0.007,not run,not run,not recorded
+top-cts-2,mie_top,clock tree (repair_timing),0.024,0.000,-0.110,not run,not run,not recorded
+top-cts-3,mie_top,clock tree (repair_timing),-0.064,-0.080,0.003,not run,not run,not recorded
+slice-route-1,mie_slice,final (detailed route),0.030,0.000,0.013,7,0,not recorded
+slice-route-2,mie_slice,final (detailed route),0.029,0.000,0.015,15,0,not recorded
+version-route-1,mie_version,final (detailed route),0.055,0.000,0.010,21,2,not recorded
+top-grt-1,mie_top,global route (pin access failed),not reached,not reached,not reached,not run,not run,not recorded
+top-cts-4,mie_top,clock tree (repair_timing),0.029,0.000,0.004,not run,not run,not recorded
+top-grt-2,mie_top,global route (repair_timing),-0.046,-0.096,0.010,13,not run,not recorded
+slice-route-3,mie_slice,final (detailed route),0.028,0.000,0.012,13,0,not recorded
+slice-route-4,mie_slice,final (detailed route),0.018,0.000,0.011,18,0,not recorded

@@ -35,13 +35,20 @@ export PDN_TCL               = $(MIE_FLOW_SCRIPTS)/pdn.tcl
 
 # pins and routing
 export PRE_IO_PLACEMENT_TCL  = $(MIE_FLOW_SCRIPTS)/pins.tcl
-export IO_PLACER_H           = M4 M6
+# Pins on M4 only: two slices stand at y origins that are odd multiples of
+# 4.32 um, half an M6 pitch off the top's M6 tracks, and the top's router
+# found no access to their M6 pins (DRT-0073).
+export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 
 # placement
 export PLACE_DENSITY         = 0.62
+# The timing-driven placer's own repair dropped the input buffer of
+# res_ready, and sign-off wants a buffer at every port, so it only weights
+# nets here and leaves the netlist to the repair steps.
+export GPL_KEEP_OVERFLOW     = 0
 export POST_GLOBAL_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/dont_use.tcl
 export PRE_DETAIL_PLACE_TCL  = $(MIE_FLOW_SCRIPTS)/spares.tcl

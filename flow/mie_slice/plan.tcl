@@ -24,6 +24,11 @@ namespace eval ::mie {
   # the SRAM's pins (width in um, fill in percent) keeps room for them.
   variable hold_room {4.32 50}
 
+  # The SRAM's clock pin goes on the tree about this many ps before its
+  # nearest flop's leaf. On the leaf itself its load slowed that leaf to a
+  # slew of 158 ps at seven registers, against sign-off's 60 ps.
+  variable sram_clock_lead 50
+
   # scan chains: scan input, scan output, clock root patterns
   variable scan_chains {
     {scan_in scan_out {core_clk}}

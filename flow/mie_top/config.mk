@@ -49,3 +49,10 @@ export PRE_GLOBAL_PLACE_TCL  = $(MIE_FLOW_SCRIPTS)/net_layers.tcl
 export POST_GLOBAL_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/dont_use.tcl
 export SKIP_REPORT_METRICS   = 1
+
+# clock tree: stock builder, balanced to the partitions' clock latency from
+# their views, then repair with the port budgets read again against the tree
+export PRE_CTS_TCL            = $(MIE_FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(MIE_FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10

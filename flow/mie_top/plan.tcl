@@ -92,9 +92,22 @@ namespace eval ::mie {
 
   # The bus crosses the partitions, where only M7 is free, and turns in the
   # channels on M6. Timing repair prices and buffers these nets on those
-  # layers instead of the average of all signal layers.
+  # layers instead of the average of all signal layers. The slices' result
+  # buses run up to 210 um along the spine to the merge unit and take the
+  # same layers, since on the average layer repair left them as chains of
+  # small buffers that routed wires made 66 ps late.
   variable net_layers {
     {M6-M7 {xb_in_data* xb_out_data*}}
+    {M6-M7 {u_slice*/res_*}}
+  }
+
+  # Registers that make a generated clock: pattern, the generated clock, and
+  # the clock whose registers it must meet. The tree builder clocks the
+  # divider like any register, at the leaves, and reg_clk's own tree comes
+  # on top of that, so after the tree the divider's clock pin is moved up
+  # the core tree by the difference (see the Floorplan document, Clocks).
+  variable clock_sources {
+    {u_clocks.divider* reg_clk core_clk}
   }
 
   # power grid: the top's reaches M9; strap pitch per layer in um

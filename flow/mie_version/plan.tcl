@@ -33,6 +33,12 @@ namespace eval ::mie {
   # the SRAM's pins (width in um, fill in percent) keeps room for them.
   variable hold_room {2.16 50}
 
+  # The SRAMs' clock pins go on the tree about this many ps before their
+  # nearest flop's leaf. On the leaf itself they came 50 to 90 ps after the
+  # registers, and hold repair padded their 828 inputs (1,852 buffers
+  # against 1,104 with the lead).
+  variable sram_clock_lead 50
+
   # scan chains: scan input, scan output, clock root patterns
   variable scan_chains {
     {scan_in scan_out {core_clk}}

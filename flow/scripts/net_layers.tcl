@@ -4,13 +4,11 @@ source [file join [file dirname [info script]] .. $::env(DESIGN_NAME) plan.tcl]
 
 set block [ord::get_db_block]
 
-# Nets of a port and of the buffers and inverters between it and the first
-# other cell, on either side. Buffers that repair adds later take over the
-# layers of the net that they split.
-proc port_nets {bterm} {
+# Nets of a port, or of a block's pin, and of the buffers and inverters
+# between it and the first other cell, on either side. Buffers that repair
+# adds later take over the layers of the net that they split.
+proc port_nets {net output} {
   set nets {}
-  set net [$bterm getNet]
-  set output [expr {[$bterm getIoType] == "OUTPUT"}]
   for {set depth 0} {$depth < 8 && $net != "NULL"} {incr depth} {
     lappend nets $net
     set next "NULL"
@@ -37,16 +35,34 @@ proc port_nets {bterm} {
   return $nets
 }
 
+# A pattern with a slash names pins of blocks (instance/pin), any other
+# names ports.
 foreach entry $::mie::net_layers {
   lassign $entry layers patterns
   set names {}
   foreach bterm [$block getBTerms] {
     foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        foreach net [port_nets $bterm] {
+      if {[string match $pattern [$bterm getName]] && [$bterm getNet] != "NULL"} {
+        foreach net [port_nets [$bterm getNet] [expr {[$bterm getIoType] == "OUTPUT"}]] {
           lappend names [$net getName]
         }
         break
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      foreach pattern $patterns {
+        if {[string first / $pattern] >= 0 && [string match $pattern $pin_name] && [$iterm getNet] != "NULL"} {
+          foreach net [port_nets [$iterm getNet] [$iterm isInputSignal]] {
+            lappend names [$net getName]
+          }
+          break
+        }
       }
     }
   }
