@@ -28,7 +28,7 @@ FLOW_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HO
 FLOW_NETLIST         = $(FLOW_BUILD_ROOT)/$1/synth/$1.v
 FLOW_SDC             = $(FLOW_SDC_DIR)/$1.func.sdc
 FLOW_VIEW_LEFS       = $(if $(filter mie_top,$1),$(foreach part,$(FLOW_PARTITIONS),--lef $(call FLOW_RESULTS,$(part))/$(part).lef))
-FLOW_ABSTRACTS       = $(if $(filter mie_top,$1),$(foreach part,$(FLOW_PARTITIONS),$(call FLOW_STAMPS,$(part))/abstract))
+FLOW_ABSTRACTS       = $(if $(filter mie_top,$1),$(foreach part,$(FLOW_PARTITIONS),$(call FLOW_STAMPS,$(part))/views))
 FLOW_IMPORT_INPUTS   = $(call FLOW_NETLIST,$1) $(sort $(wildcard $(FLOW_SDC_DIR)/*.sdc)) $(FLOW_ROOT)/flow/$1/config.mk \
                        $(call FLOW_ABSTRACTS,$1)
 FLOW_FLOOR_INPUTS    = $(call FLOW_STAMPS,$1)/import $(FLOW_ROOT)/flow/$1/config.mk $(FLOW_ROOT)/flow/$1/plan.tcl \
@@ -127,18 +127,40 @@ $(FLOW_BUILD_ROOT)/%/stamps/groute: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
 
 # Partition views for the top: LEF, and Liberty written one corner a session,
 # since with both corners loaded the fast view takes the slow clock-to-output.
-# They come from the clock tree's database, so that the views hold the
-# partition's clock latency, and from an SDC without set_driving_cell, which
-# would otherwise count the driver of the clock port into every arc.
-FLOW_ABSTRACT_INPUTS = $(call FLOW_STAMPS,$1)/cts
+# They come from the routed partition with its extracted parasitics, so that
+# they hold the clock latency that sign-off reads, and from an SDC without
+# set_driving_cell, which would otherwise count the driver of the clock port
+# into every arc.
+FLOW_ABSTRACT_INPUTS = $(call FLOW_STAMPS,$1)/final
 
-$(FLOW_BUILD_ROOT)/%/stamps/abstract: $(FLOW_BUILD_ROOT)/%/stamps/cts FORCE
+$(FLOW_BUILD_ROOT)/%/stamps/abstract: $(FLOW_BUILD_ROOT)/%/stamps/final FORCE
 	$(call flow_if_changed,$@,$(call FLOW_ABSTRACT_INPUTS,$*), \
-	  cp $(call FLOW_RESULTS,$*)/4_cts.odb $(call FLOW_RESULTS,$*)/4_abstract.odb && \
-	  grep -v '^set_driving_cell' $(call FLOW_RESULTS,$*)/4_cts.sdc > $(call FLOW_RESULTS,$*)/4_abstract.sdc && \
-	  $(call FLOW_ORFS,$*) ABSTRACT_SOURCE=4_abstract CORNERS=slow do-generate_abstract > /dev/null && \
-	  $(call FLOW_ORFS,$*) ABSTRACT_SOURCE=4_abstract CORNERS=fast do-generate_abstract > /dev/null && \
-	  ls -l $(call FLOW_RESULTS,$*)/$*.lef $(call FLOW_RESULTS,$*)/$*_slow.lib $(call FLOW_RESULTS,$*)/$*_fast.lib)
+	  cp $(call FLOW_RESULTS,$*)/6_final.odb $(call FLOW_RESULTS,$*)/6_abstract.odb && \
+	  cp $(call FLOW_RESULTS,$*)/6_final.spef $(call FLOW_RESULTS,$*)/6_abstract.spef && \
+	  grep -v '^set_driving_cell' $(call FLOW_RESULTS,$*)/6_final.sdc > $(call FLOW_RESULTS,$*)/6_abstract.sdc && \
+	  rm -f $(call FLOW_RESULTS,$*)/$*.lef $(call FLOW_RESULTS,$*)/$*_slow.lib $(call FLOW_RESULTS,$*)/$*_fast.lib && \
+	  $(call FLOW_ORFS,$*) ABSTRACT_SOURCE=6_abstract CORNERS=slow do-generate_abstract > /dev/null && \
+	  $(call FLOW_ORFS,$*) ABSTRACT_SOURCE=6_abstract CORNERS=fast do-generate_abstract > /dev/null && \
+	  $(call FLOW_ORFS,$*) ABSTRACT_SOURCE=6_abstract CORNERS=typical do-generate_abstract > /dev/null && \
+	  ls -l $(call FLOW_RESULTS,$*)/$*.lef $(foreach corner,slow typical fast,$(call FLOW_RESULTS,$*)/$*_$(corner).lib))
+
+# Hand-off views of a level under build/LEVEL/views: GDS, LEF, Liberty at the
+# slow, typical and fast corners (named SS, TT and FF, as the top's sign-off
+# reads them), netlist, parasitics and the SDC of the routed database.
+FLOW_VIEWS = $(call FLOW_BUILD,$1)/views
+
+$(FLOW_BUILD_ROOT)/%/stamps/views: $(FLOW_BUILD_ROOT)/%/stamps/abstract FORCE
+	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/abstract, \
+	  rm -rf $(call FLOW_VIEWS,$*) && mkdir -p $(call FLOW_VIEWS,$*) && \
+	  cp $(call FLOW_RESULTS,$*)/6_final.gds $(call FLOW_VIEWS,$*)/$*.gds && \
+	  cp $(call FLOW_RESULTS,$*)/$*.lef $(call FLOW_VIEWS,$*)/$*.lef && \
+	  cp $(call FLOW_RESULTS,$*)/$*_slow.lib $(call FLOW_VIEWS,$*)/$*_SS.lib && \
+	  cp $(call FLOW_RESULTS,$*)/$*_typical.lib $(call FLOW_VIEWS,$*)/$*_TT.lib && \
+	  cp $(call FLOW_RESULTS,$*)/$*_fast.lib $(call FLOW_VIEWS,$*)/$*_FF.lib && \
+	  cp $(call FLOW_RESULTS,$*)/6_final.v $(call FLOW_VIEWS,$*)/$*.v && \
+	  cp $(call FLOW_RESULTS,$*)/6_final.spef $(call FLOW_VIEWS,$*)/$*.spef && \
+	  cp $(call FLOW_RESULTS,$*)/6_final.sdc $(call FLOW_VIEWS,$*)/$*.sdc && \
+	  ls -l $(call FLOW_VIEWS,$*))
 
 # Global route of the tree, with repair on its parasitics; the slack on
 # routed wires lands in grt.rpt. Detailed routing, with antenna repair,
@@ -191,10 +213,10 @@ $(addprefix early-,$(FLOW_LEVELS)): early-%: $(FLOW_BUILD_ROOT)/%/stamps/place
 	  done
 
 # The top reads the partitions' views.
-$(call FLOW_STAMPS,mie_top)/import: $(foreach part,$(FLOW_PARTITIONS),$(call FLOW_STAMPS,$(part))/abstract)
+$(call FLOW_STAMPS,mie_top)/import: $(foreach part,$(FLOW_PARTITIONS),$(call FLOW_STAMPS,$(part))/views)
 
 # stage targets per level: make place-mie_slice and so on
-$(foreach level,$(FLOW_LEVELS),$(foreach stage,import floorplan place check image abstract groute cts grt route final, \
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,import floorplan place check image abstract views groute cts grt route final, \
   $(eval .PHONY: $(stage)-$(level)) \
   $(eval $(stage)-$(level): $(call FLOW_STAMPS,$(level))/$(stage))))
 
