@@ -22,6 +22,7 @@ export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MIE_SLICE_VIEWS)_slow.lib $(MIE_VERSION_VIEWS)_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MIE_SLICE_VIEWS)_fast.lib $(MIE_VERSION_VIEWS)_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MIE_SLICE_VIEWS)_typical.lib $(MIE_VERSION_VIEWS)_typical.lib
 export ADDITIONAL_LIBS = $(MIE_SLICE_VIEWS)_slow.lib $(MIE_VERSION_VIEWS)_slow.lib
 
 # floorplan: 220.32 x 450.36 um die, see the Floorplan document

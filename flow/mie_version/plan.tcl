@@ -19,13 +19,15 @@ namespace eval ::mie {
   # Macros stand upright along the south edge in three pairs, each pair's
   # pins facing one channel: version ways 0 and 1, the tags with the compare
   # logic in the middle, version ways 2 and 3. Offsets from the core's west
-  # edge are whole sites (310 per macro, 433 or 434 per channel).
+  # edge are whole sites (311 per macro, 432 or 433 per channel). A macro is
+  # 16.72 um wide, so 310 sites (16.74 um) left a 20 nm gap between two of
+  # them, under the M4 spacing, and the router marked it on every row.
   variable macros {
     {u_store.u_version0.u_macro MY {west 0.000   south 0.0}}
     {u_store.u_version1.u_macro R0 {west 40.122  south 0.0}}
-    {u_store.u_tag0.u_macro     MY {west 56.862  south 0.0}}
+    {u_store.u_tag0.u_macro     MY {west 56.916  south 0.0}}
     {u_store.u_tag1.u_macro     R0 {west 96.984  south 0.0}}
-    {u_store.u_version2.u_macro MY {west 113.724 south 0.0}}
+    {u_store.u_version2.u_macro MY {west 113.778 south 0.0}}
     {u_store.u_version3.u_macro R0 {west 153.900 south 0.0}}
   }
 

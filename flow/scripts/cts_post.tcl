@@ -54,6 +54,9 @@ proc net_arrival {net} {
 # flop's branch whose arrival is nearest to the plan's lead before the
 # flop's leaf (see the Floorplan document, Clocks).
 set sram_lead [expr {[info exists ::mie::sram_clock_lead] ? $::mie::sram_clock_lead : 0.0}]
+# the buffer that drives each SRAM clock pin, and its delay at the slow corner
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
+set sram_buffer_delay 40.0
 foreach entry $::mie_sram_clocks {
   lassign $entry name root_net
   set leaves [dict create]
@@ -88,7 +91,7 @@ foreach entry $::mie_sram_clocks {
   }
 
   set leaf_arrival [net_arrival $leaf_net]
-  set target [expr {$leaf_arrival - $sram_lead}]
+  set target [expr {$leaf_arrival - $sram_lead - $sram_buffer_delay}]
   set best_net $leaf_net
   set best_arrival $leaf_arrival
   set net $leaf_net
@@ -113,10 +116,19 @@ foreach entry $::mie_sram_clocks {
       set best_arrival $arrival
     }
   }
+  # The pin hangs on a buffer of its own: straight on a branch net, its load
+  # slowed every leaf below that net by about 70 ps at the slow corner, and
+  # the registers on those leaves included port registers (port skew).
   $clock_pin connect $best_net
-  utl::info FLW 962 [format "%s clock pin (%s) on %s at %.0f ps, leaf %s at %.0f ps, %.1f um from its register" \
-    $name $root_net [$best_net getName] $best_arrival [$leaf_net getName] $leaf_arrival \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  set units [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins "$name/clk"] \
+    -location [list [expr {double($pin_x) / $units - 2.0}] [expr {double($pin_y) / $units}]] \
+    -buffer_name sram_clkbuf -net_name sram_clknet
+  estimate_parasitics -placement
+  set sram_arrival [get_property [get_pins "$name/clk"] arrival_max_rise]
+  utl::info FLW 962 [format "%s clock pin (%s) by a buffer on %s at %.0f ps, pin at %.0f ps, leaf %s at %.0f ps, %.1f um from its register" \
+    $name $root_net [$best_net getName] $best_arrival $sram_arrival [$leaf_net getName] $leaf_arrival \
+    [expr {double($best_distance) / $units}]]
 }
 
 # Scan chains follow the leaves, so that few hops cross between two of them.
