@@ -305,8 +305,10 @@ no exception.
 Partition reset
 ~~~~~~~~~~~~~~~
 
-A partition's ``core_rst_n`` is the output of the top's core reset synchronizer,
-so it is an ordinary synchronous input with the 500 ps budget. It fans out to
+A partition's ``core_rst_n`` comes from a register of the top
+(``u_clocks.partition_reset_n``) that follows the core reset synchronizer and
+stands beside the partition's pin, so it is an ordinary synchronous input with
+the 500 ps budget. It fans out to
 every flip-flop of the partition, so the flow must buffer it like a data net
 inside the 470 ps that the partition has.
 

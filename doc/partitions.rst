@@ -10,8 +10,8 @@ edge, and each side of a boundary gets half of the period for wire and pin
 delays.
 
 All partition ports are on ``core_clk``. Each partition has ``core_clk``,
-``core_rst_n`` (active low, already synchronized in the top, used as a
-synchronous reset), ``scan_en``, ``scan_in`` and ``scan_out``.
+``core_rst_n`` (active low, already synchronized in the top and repeated by a
+register of the top beside the partition, used as a synchronous reset), ``scan_en``, ``scan_in`` and ``scan_out``.
 
 Cycle numbers below count rising edges of ``core_clk``. "Launched at edge e"
 means the driving flip-flop loads at edge e, so the value is seen by the far

@@ -75,7 +75,15 @@ output is both ``reg_clk`` and the ``reg_clk_out`` port.
 
 Each reset pin passes through a two-flop synchronizer clocked by its own
 domain's clock. The synchronizer output is the synchronous reset of that
-domain, and the core one also drives ``core_rst_n`` of every partition.
+domain. The core one also feeds five registers in ``u_clocks``
+(``partition_reset_n``), one for each partition, which drive the partitions'
+``core_rst_n`` a cycle later. The placer puts each beside its partition's pin:
+from the one synchronizer output the net to the farthest slice missed setup by
+46 ps at global route (run top-grt-2). The partitions therefore enter and
+leave reset one ``core_clk`` cycle after the top's own logic. Nothing reaches
+a partition in that cycle, because a core reset disarms the engine and arming
+needs a register write and the eight-cycle settle count first (see Control
+and arming).
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +95,8 @@ domain, and the core one also drives ``core_rst_n`` of every partition.
    * - ``u_clocks/u_core_reset_sync``
      - ``core_clk``
      - ``core_reset_n``
-     - partitions, intake, dealer, merge, control, table port, divider
+     - intake, dealer, merge, control, table port, divider, and the
+       partitions through ``partition_reset_n``
    * - ``u_clocks/u_register_reset_sync``
      - ``reg_clk``
      - ``register_reset_n``

@@ -58,6 +58,7 @@ module mie_top (
     // clocks and resets
     wire reg_clk;
     wire core_reset_n;
+    wire [4:0] partition_reset_n;
     wire register_reset_n;
     wire xbar_reset_n;
 
@@ -70,6 +71,7 @@ module mie_top (
         .test_mode       (test_mode),
         .reg_clk         (reg_clk),
         .core_reset_n    (core_reset_n),
+        .partition_reset_n(partition_reset_n),
         .register_reset_n(register_reset_n),
         .xbar_reset_n    (xbar_reset_n)
     );
@@ -353,7 +355,7 @@ module mie_top (
     // version partition
     mie_version u_version (
         .core_clk         (core_clk),
-        .core_rst_n       (core_reset_n),
+        .core_rst_n       (partition_reset_n[4]),
         .scan_en          (scan_en),
         .scan_in          (scan_in[4]),
         .scan_out         (scan_out[4]),
@@ -389,7 +391,7 @@ module mie_top (
     // slices, 0 and 1 on the south bus, 2 and 3 on the north
     mie_slice u_slice0 (
         .core_clk     (core_clk),
-        .core_rst_n   (core_reset_n),
+        .core_rst_n   (partition_reset_n[0]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[0]),
         .scan_out     (scan_out[0]),
@@ -420,7 +422,7 @@ module mie_top (
 
     mie_slice u_slice1 (
         .core_clk     (core_clk),
-        .core_rst_n   (core_reset_n),
+        .core_rst_n   (partition_reset_n[1]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[1]),
         .scan_out     (scan_out[1]),
@@ -451,7 +453,7 @@ module mie_top (
 
     mie_slice u_slice2 (
         .core_clk     (core_clk),
-        .core_rst_n   (core_reset_n),
+        .core_rst_n   (partition_reset_n[2]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[2]),
         .scan_out     (scan_out[2]),
@@ -482,7 +484,7 @@ module mie_top (
 
     mie_slice u_slice3 (
         .core_clk     (core_clk),
-        .core_rst_n   (core_reset_n),
+        .core_rst_n   (partition_reset_n[3]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[3]),
         .scan_out     (scan_out[3]),

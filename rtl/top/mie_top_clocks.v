@@ -8,6 +8,7 @@ module mie_top_clocks (
     input  wire test_mode,
     output wire reg_clk,
     output wire core_reset_n,
+    output reg  [4:0] partition_reset_n,
     output wire register_reset_n,
     output wire xbar_reset_n
 );
@@ -20,6 +21,17 @@ module mie_top_clocks (
         .async_in(core_rst_n),
         .sync_out(core_reset_n)
     );
+
+    // The partitions take the synchronized core reset one cycle later, each
+    // from a register of its own that the placer puts beside its pin. From
+    // the one synchronizer output the net to the farthest slice took 415 ps
+    // at global route and missed setup by 46 ps. The partitions enter and
+    // leave reset a cycle after the top's own logic, while the engine is
+    // disarmed: arming needs a register write and a settle count after the
+    // core reset, so nothing reaches a partition in that cycle.
+    always @(posedge core_clk) begin
+        partition_reset_n <= {5{core_reset_n}};
+    end
 
     // divide by two, held low through a core reset
     always @(posedge core_clk) begin
