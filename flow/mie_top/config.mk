@@ -25,9 +25,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MIE_SLICE_VIEWS)_fast.lib $(MIE_
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MIE_SLICE_VIEWS)_typical.lib $(MIE_VERSION_VIEWS)_typical.lib
 export ADDITIONAL_LIBS = $(MIE_SLICE_VIEWS)_slow.lib $(MIE_VERSION_VIEWS)_slow.lib
 
-# floorplan: 220.32 x 450.36 um die, see the Floorplan document
-export DIE_AREA  = 0 0 220.32 450.36
-export CORE_AREA = 1.08 1.08 219.24 449.28
+# floorplan: 220.32 x 467.64 um die, see the Floorplan document
+export DIE_AREA  = 0 0 220.32 467.64
+export CORE_AREA = 1.08 1.08 219.24 466.56
 
 export POST_FLOORPLAN_TCL    = $(MIE_FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL   = $(MIE_FLOW_SCRIPTS)/macros.tcl

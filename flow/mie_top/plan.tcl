@@ -17,11 +17,11 @@ namespace eval ::mie {
   # origins on a 4.32 um grid so that their rows and tracks line up with
   # the top's. Gaps are from the core's west and south edges in um.
   variable macros {
-    {u_slice0  R0 {west 9.288 south 3.24}}
-    {u_slice1  R0 {west 9.288 south 76.68}}
-    {u_version R0 {west 9.288 south 154.44}}
-    {u_slice2  R0 {west 9.288 south 305.64}}
-    {u_slice3  R0 {west 9.288 south 379.08}}
+    {u_slice0  R0 {west 9.288 south 11.88}}
+    {u_slice1  R0 {west 9.288 south 85.32}}
+    {u_version R0 {west 9.288 south 163.08}}
+    {u_slice2  R0 {west 9.288 south 314.28}}
+    {u_slice3  R0 {west 9.288 south 387.72}}
   }
 
   # scan chains of the top's own flops: scan input, scan output, clock root
@@ -71,7 +71,7 @@ namespace eval ::mie {
 
   proc crossbar_fences {} {
     set fences {}
-    foreach {stage y1 y2} {1 144.72 148.23 2 302.67 306.72} {
+    foreach {stage y1 y2} {1 153.36 156.87 2 311.31 315.36} {
       foreach item [crossbar_pieces] {
         lassign $item piece first last x1 x2
         lappend fences [list xbar_stage${stage}_$piece INCLUSIVE [list $x1 $y1 $x2 $y2] \

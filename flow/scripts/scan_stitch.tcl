@@ -186,3 +186,17 @@ for {set index 0} {$index < [llength $::mie::scan_chains]} {incr index} {
   $out_port connect $previous_net
   utl::info FLW 914 "Chain $in_name to $out_name: $count flops"
 }
+
+# No net may keep a port's name without the port on it: a netlist written
+# from the DEF would join the two. Synthesis named the slice's constant net
+# after the tied scan output, with unused SRAM address bits on it, and once
+# the port moved to the chain, sign-off's netlist had the tie fighting the
+# last flop on scan_out, and the chain driving the SRAM's address.
+foreach bterm [$block getBTerms] {
+  set namesake [$block findNet [$bterm getName]]
+  if {$namesake != "NULL" && $namesake != [$bterm getNet]} {
+    set new_name "[string map {[ _ ] {}} [$bterm getName]]_inner"
+    $namesake rename $new_name
+    utl::info FLW 917 "Net [$bterm getName], not the port's own, renamed $new_name"
+  }
+}
