@@ -65,7 +65,9 @@ as tall as it is wide would need a partition core width near 173 um. We take
 170.64 um (3,160 sites), so that with a 1.08 um margin between core and die
 every partition die is 172.8 um wide. That is a multiple of 1.728 um, the
 common pitch of the placement site and the M3, M5 and M7 tracks, and the die
-comes out 2.04 to 1. Rows are 0.27 um high, so core heights are whole rows.
+came out 2.04 to 1. Wider edge bands for the crossbar's buffers (see Top)
+later made it 2.12 to 1. Rows are 0.27 um high, so core heights are whole
+rows.
 
 Plan figures from before synthesis were 158 x 56 um for a slice and
 158 x 140 um for the version partition. The slice came out larger because it
@@ -74,7 +76,7 @@ holds 6,456 flops, so its height grew to 66.42 um and all widths to 172.8 um.
 Top
 ---
 
-The die is 220.32 x 450.36 um, 2.04 to 1, with its long edges east and west
+The die is 220.32 x 467.64 um, 2.12 to 1, with its long edges east and west
 and a 1.08 um margin to the core. From west to east it holds the register
 strip, the partition column and the spine.
 
@@ -91,44 +93,58 @@ strip, the partition column and the spine.
      - AXI4-Lite logic, divider, key registers
    * - ``u_slice0``
      - 10.37 to 183.17
-     - 4.32 to 70.74
+     - 12.96 to 79.38
      -
    * - Channel 0
      -
-     - 70.74 to 77.76 (7.02)
+     - 79.38 to 86.40 (7.02)
      - repair buffers
    * - ``u_slice1``
      -
-     - 77.76 to 144.18
+     - 86.40 to 152.82
      -
    * - Channel 1
      -
-     - 144.18 to 155.52 (11.34)
+     - 152.82 to 164.16 (11.34)
      - ``u_xbar_stage1`` in the south 11 rows, repair buffers
    * - ``u_version``
      -
-     - 155.52 to 296.73
+     - 164.16 to 305.37
      -
    * - Channel 2
      -
-     - 296.73 to 306.72 (9.99)
+     - 305.37 to 315.36 (9.99)
      - ``u_xbar_stage2`` in the north 11 rows, repair buffers
    * - ``u_slice2``
      -
-     - 306.72 to 373.14
+     - 315.36 to 381.78
      -
    * - Channel 3
      -
-     - 373.14 to 380.16 (7.02)
+     - 381.78 to 388.80 (7.02)
      - repair buffers
    * - ``u_slice3``
      -
-     - 380.16 to 446.58
+     - 388.80 to 455.22
      -
+   * - North band
+     -
+     - 455.22 to 466.56 (11.34)
+     - repair buffers of ``xb_out_data``
+   * - South band
+     -
+     - 1.08 to 12.96 (11.88)
+     - repair buffers of ``xb_in_data``
    * - Spine
      - 183.17 to 219.24 (36.07)
      - full height
      - port registers, intake, dealer, merge, table port, control
+
+The edge bands were 3.24 and 2.7 um at first. The crossbar bus then had its
+repair buffers, 344 on ``xb_out_data`` alone, packed into the north band and
+pushed west along it, and detailed routing left 54,401 violations there
+(run top-route-1). At 11.88 and 11.34 um each bit's buffers have rows under
+its own pin.
 
 Every partition origin lies on a 4.32 um grid in y, the common multiple of
 the row height and the M4 pitch, and on the site grid in x, so the blocks'
@@ -142,7 +158,7 @@ runs straight north. Each fence is 18.36 um wide (32 bits at 0.574 um, the
 width of the bus from 15.42 to 180.66 um over 288 bits), and the pins of its
 32 bits on the south and north edges are held to the same x range. A fence
 covers only the 11 rows on the side of its channel that faces its stage's
-pins (y 145.26 to 148.23 for stage 1, 302.67 to 305.64 for stage 2), which
+pins (y 153.90 to 156.87 for stage 1, 311.31 to 314.28 for stage 2), which
 the 32 flops fill to about a quarter. The placer keeps every other cell out
 of a fence, repair buffers included, so the rest of each channel is left to
 the buffers and gates of the bus. With fences of the full channel height,

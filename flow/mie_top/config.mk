@@ -46,6 +46,9 @@ export MAX_ROUTING_LAYER     = M7
 
 # placement
 export PLACE_DENSITY         = 0.62
+# Repair keeps slew 15% under the limit: in the version partition the
+# extracted wires left one repair buffer's net at 347 ps against 320 ps.
+export SLEW_MARGIN           = 15
 export PRE_GLOBAL_PLACE_TCL  = $(MIE_FLOW_SCRIPTS)/net_layers.tcl
 export POST_GLOBAL_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/dont_use.tcl
@@ -57,3 +60,6 @@ export PRE_CTS_TCL            = $(MIE_FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(MIE_FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
+
+# routing: the router's finishing pass on the markers that its rounds leave
+export POST_DETAIL_ROUTE_TCL  = $(MIE_FLOW_SCRIPTS)/route_post.tcl

@@ -43,6 +43,9 @@ export MAX_ROUTING_LAYER     = M6
 
 # placement
 export PLACE_DENSITY         = 0.62
+# Repair keeps slew 15% under the limit: in the version partition the
+# extracted wires left one repair buffer's net at 347 ps against 320 ps.
+export SLEW_MARGIN           = 15
 export POST_GLOBAL_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/dont_use.tcl
 export SKIP_REPORT_METRICS   = 1
