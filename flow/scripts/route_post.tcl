@@ -1,8 +1,15 @@
-# After detailed routing: mend the markers that the router's rounds left
+# After detailed routing: timing repair on extracted wires, then the
+# router's finishing pass on the markers that remain
+
+# At global route the top's crossbar outputs missed by up to 22 ps (run
+# top-grt-3), on 145 um of M7 from stage 2 to the north pins. The routed
+# repair extracts the wires, resizes and buffers, and routes its changes.
+set_propagated_clock [all_clocks]
+repair_routed_timing -setup_margin 5 -hold_margin 5 \
+  -extract_args "-ext_model_file $::env(RCX_RULES)"
 
 # The top's first complete route ended with one M6 short and its V6 cut
 # spacing at the north edge of u_slice3 (run top-route-2), and extraction
-# refuses a layout with a short. The router's own finishing pass works on
-# the routed wires and leaves the rest as it is.
+# refuses a layout with a short.
 set remaining [finish_route]
 utl::info FLW 991 "$remaining router markers after the finishing pass"
