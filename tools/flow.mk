@@ -28,6 +28,7 @@ FLOW_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HO
 FLOW_NETLIST         = $(FLOW_BUILD_ROOT)/$1/synth/$1.v
 FLOW_SDC             = $(FLOW_SDC_DIR)/$1.func.sdc
 FLOW_VIEW_LEFS       = $(if $(filter mie_top,$1),$(foreach part,$(FLOW_PARTITIONS),--lef $(call FLOW_RESULTS,$(part))/$(part).lef))
+FLOW_VIEW_GDS        = $(if $(filter mie_top,$1),ADDITIONAL_GDS='$(foreach part,$(FLOW_PARTITIONS),$(call FLOW_BUILD,$(part))/views/$(part).gds)')
 FLOW_ABSTRACTS       = $(if $(filter mie_top,$1),$(foreach part,$(FLOW_PARTITIONS),$(call FLOW_STAMPS,$(part))/views))
 FLOW_IMPORT_INPUTS   = $(call FLOW_NETLIST,$1) $(sort $(wildcard $(FLOW_SDC_DIR)/*.sdc)) $(FLOW_ROOT)/flow/$1/config.mk \
                        $(call FLOW_ABSTRACTS,$1)
@@ -187,7 +188,8 @@ FLOW_FINAL = $(call FLOW_BUILD,$1)/final
 
 $(FLOW_BUILD_ROOT)/%/stamps/final: $(FLOW_BUILD_ROOT)/%/stamps/route FORCE
 	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/route $(FLOW_ROOT)/flow/scripts/final_pre.tcl, \
-	  $(call FLOW_ORFS,$*) PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/scripts/final_pre.tcl do-finish do-gds > /dev/null && \
+	  $(call FLOW_ORFS,$*) PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/scripts/final_pre.tcl $(call FLOW_VIEW_GDS,$*) \
+	    do-finish do-gds > /dev/null && \
 	  mkdir -p $(call FLOW_FINAL,$*) && \
 	  $(call FLOW_ORFS,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_final \
 	    ODB_FILE=$(call FLOW_RESULTS,$*)/6_final.odb DEF_FILE=$(call FLOW_FINAL,$*)/$*.def > /dev/null && \
