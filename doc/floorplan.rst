@@ -386,7 +386,17 @@ M6 pins and joins M8. Vias from M6 to M7 and from M8 to M9 get an explicit cut
 pitch (0.078 and 0.114 um), because the default via arrays break the V6 and
 V8 spacing rules. The static drop is budgeted at 1.0% inside each partition
 and 2.0% at the top, with 5 mW for each 64x256 SRAM and 6 mW for each
-256x128. It has not been analysed yet.
+256x128.
+
+The top is fed from bumps above its M9 straps. Each rail has its bumps on a
+square grid of 43.2 um, twice the M9 strap pitch, with the first VDD bump
+21.6 um from the die's south-west corner and the VSS grid offset by half a
+pitch in both directions, so every 21.6 um column of straps has bumps of one
+rail. A pad is 16 um square and feeds the M9 strap of its own rail that runs
+under it, at points 4 um apart. ``scripts/power_sources.py`` reads the
+straps from the top's DEF and writes these points into the top's sign-off
+configuration (``[power]``), where sign-off's drop analysis starts from
+them. A partition is fed over its M6 supply pins.
 
 Clocks
 ------

@@ -41,7 +41,7 @@ signoff_early() {
 }
 
 step model-self-test python3 model/mie_model.py
-step signoff-mie_top signoff_only mie_top lock,design,bench,mutants
+step signoff-mie_top signoff_only mie_top lock,design,bench,coverage,mutants
 step signoff-mie_slice signoff_only mie_slice lock,design,bench
 step signoff-mie_version signoff_only mie_version lock,design,bench
 step synth-mie_slice make synth-mie_slice
