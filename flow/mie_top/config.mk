@@ -51,7 +51,7 @@ export PLACE_DENSITY         = 0.62
 export SLEW_MARGIN           = 15
 export PRE_GLOBAL_PLACE_TCL  = $(MIE_FLOW_SCRIPTS)/net_layers.tcl
 export POST_GLOBAL_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/scan_stitch.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/port_buffers.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # clock tree: stock builder, balanced to the partitions' clock latency from

@@ -47,7 +47,7 @@ export PLACE_DENSITY         = 0.62
 # extracted wires left one repair buffer's net at 347 ps against 320 ps.
 export SLEW_MARGIN           = 15
 export POST_GLOBAL_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/scan_stitch.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/port_buffers.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # clock tree: stock builder, SRAM clocks on the register tree, then repair
