@@ -26,7 +26,7 @@ FLOW_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HO
 
 # inputs of each stage, besides the stamp of the stage before
 FLOW_NETLIST         = $(FLOW_BUILD_ROOT)/$1/synth/$1.v
-FLOW_SDC             = $(FLOW_SDC_DIR)/$1.func.sdc
+FLOW_SDC             = $(firstword $(wildcard $(FLOW_SDC_DIR)/$1.flow.sdc) $(FLOW_SDC_DIR)/$1.func.sdc)
 FLOW_VIEW_LEFS       = $(if $(filter mie_top,$1),$(foreach part,$(FLOW_PARTITIONS),--lef $(call FLOW_RESULTS,$(part))/$(part).lef))
 FLOW_VIEW_GDS        = $(if $(filter mie_top,$1),ADDITIONAL_GDS='$(foreach part,$(FLOW_PARTITIONS),$(call FLOW_BUILD,$(part))/views/$(part).gds)')
 FLOW_ABSTRACTS       = $(if $(filter mie_top,$1),$(foreach part,$(FLOW_PARTITIONS),$(call FLOW_STAMPS,$(part))/views))
