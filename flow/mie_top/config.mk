@@ -12,7 +12,7 @@ MIE_VERSION_VIEWS = $(MIE_BUILD)/mie_version/results/asap7/mie_version/base/mie_
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(MIE_BUILD)/mie_top/synth/mie_top.v
-export SDC_FILE            = $(MIE_ROOT)/constraints/mie_top.func.sdc
+export SDC_FILE            = $(MIE_ROOT)/constraints/mie_top.flow.sdc
 export MIE_SDC_FILE        = $(SDC_FILE)
 export ASAP7_USE_VT        = RVT LVT SLVT
 
