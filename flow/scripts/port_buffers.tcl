@@ -5,10 +5,15 @@ source [file join [file dirname [info script]] dont_use.tcl]
 
 # Sign-off wants a buffer at every port. The setup repair's logic rebuild
 # took the input buffers of cfg_table_base[19] and [21] into its new cones
-# in the version partition, so the buffers at the ports are held.
+# in the version partition, so the buffers at the ports are held. The scan
+# ports are left free, because the chains are stitched again after the
+# clock tree.
 set block [ord::get_db_block]
 set held 0
 foreach bterm [$block getBTerms] {
+  if {[string match scan_* [$bterm getName]]} {
+    continue
+  }
   set net [$bterm getNet]
   if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
     continue
