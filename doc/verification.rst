@@ -112,6 +112,9 @@ Runs
      - 60 uncontended hits, one at a time. Prints ``FIGURE hit_latency_cycles``.
        Then 12 advances of cached regions after idle gaps, whose shortest and
        longest response times are printed (8 to 9 cycles on the current RTL).
+       Last, six misses into one untouched set, one at a time, and a re-read
+       of two of them, whose victims follow the pseudo-LRU bits of the Version
+       partition document (section Replacement).
    * - ``+test=basic``
      - Requests before arming, the register map (SLVERR cases, read-back,
        write-only key, writes refused while enabled), arming, wrong tag, data
@@ -134,7 +137,9 @@ Runs
        sectors parked on a fill read their data (the burst sent at every second
        cycle from 0 to 46 after the fill reads the top node, four rounds at
        each delay so that every slice takes it), a
-       fill while a lookup arrives every cycle (S5)
+       fill while a lookup arrives every cycle (S5), and a hit on every cycle
+       behind 20 to 32 sectors that resume together from one slow fill, at
+       table delays of 20 and 30 (``ready_turns``)
    * - ``+test=evict``
      - R3 (miss stream over four sets whose ways are all dirty), re-reads of
        the evicted regions, R4 (re-read of an evicted dirty region under 40
@@ -342,6 +347,11 @@ Checks
      - ``latency``
    * - At least 990 sectors per 1,000 cycles on version hits
      - ``workload``
+   * - Every hit of ``ready_turns`` answered within 150 cycles of the edge
+       that accepted it. The head takes the ready rows of a slice in turn
+       (Slice, section Sector table), so a ready sector waits for at most the
+       eleven other rows, 44 cycles at six round units.
+     - ``directed``
    * - ``CNT_WRITES``, ``CNT_PASSES``, ``CNT_FAILS``, ``CNT_ERRORS`` and
        ``CNT_ADVANCES`` equal to the responses seen since the last core reset
      - Every run with traffic
@@ -373,9 +383,13 @@ Checks
      - ``directed``, ``basic``
 
 Counters of misses, fills and spills depend on the cache state. They are
-checked exactly in ``latency`` (three cold regions give three misses, three
-fills and no spill, and hits add nothing), and the spill count of ``evict``
-must reach 8. Elsewhere they are only printed.
+checked exactly in ``latency``, and the spill count of ``evict`` must reach 8.
+Elsewhere they are only printed. In ``latency`` three cold regions give three
+misses, three fills and no spill, and hits add nothing. Six regions A to F of
+one untouched set then take six more misses. A to D fill the free ways 0 to 3,
+which leaves the pseudo-LRU bits at zero, so E replaces A and F replaces C. A
+re-read of D must hit and a re-read of C must miss, for ten misses and ten
+fills in all.
 
 Measured figures
 ----------------
@@ -392,16 +406,25 @@ Measured figures
    * - ``hit_latency_cycles``
      - 33
      - ``+test=latency``, Verilator and four-state simulator
+   * - Longest hit of ``ready_turns``
+     - 87 cycles
+     - ``+test=directed``, Verilator and four-state simulator
    * - Time of all twelve runs
-     - 20.1 s
+     - 24.8 s
      - Verilator, one thread each, without the build, as reported by
-       ``tb/run.sh`` while the mutant check ran beside it
+       ``tb/run.sh`` while other sign-off runs shared the machine
    * - Time of all twelve runs
-     - 13.3 s
+     - 17.2 s
      - Four-state simulator, as reported by ``tb/run.sh``
-   * - Mutants caught
+   * - Mutants caught, ``mie_top``
      - 28 of 30, 19 of 20 in control logic
-     - Sign-off mutant check, 1,246 s wall time with two jobs (see Mutants)
+     - Sign-off mutant check, 765 s with four jobs (see Mutants)
+   * - Mutants caught, ``mie_slice``
+     - 27 of 30, 20 of 20 in control logic
+     - Sign-off mutant check, 407 s with four jobs
+   * - Mutants caught, ``mie_version``
+     - 26 of 30, 18 of 20 in control logic
+     - Sign-off mutant check, 340 s with four jobs
    * - Line coverage
      - 100 % (1,047 of 1,047)
      - Sign-off coverage check, all twelve runs
@@ -416,11 +439,28 @@ Mutants
 -------
 
 The mutant check of the sign-off configuration draws 30 mutants over all
-modules and 20 in control logic, with the default seed. The twelve runs catch
-28 of 30 and 19 of 20, against bars of 26 and 14. The run
-used the full register-reset check.
+modules and 20 in control logic, with the default seed, against bars of 26 and
+14. The slice and the version partition are checked where they stand in this
+bench, so their mutants are drawn inside ``u_slice0`` and ``u_version`` and
+every run is repeated on each of them.
 
-Two of them are caught by tests written for them:
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``mie_top``
+     - 28 of 30
+     - 19 of 20
+   * - ``mie_slice``
+     - 27 of 30
+     - 20 of 20
+   * - ``mie_version``
+     - 26 of 30
+     - 18 of 20
+
+These are caught by tests written for them:
 
 .. list-table::
    :header-rows: 1
@@ -436,6 +476,22 @@ Two of them are caught by tests written for them:
        the fourth meets six parked sectors reading their data. Entry 5 is
        then overwritten while it still holds a deal, and that sector never
        gets a response.
+   * - Turn pointer of the ready rows in slice 0 never loaded
+       (``ready_any & head_free`` stuck at 0)
+     - ``directed`` (``ready_turns``). The head then always takes the lowest
+       ready row. Behind the resumed sectors the hit stream keeps more rows
+       ready than the ring takes, so the highest rows wait until the stream
+       ends (843 cycles against the limit of 150).
+   * - Data-written flag of row 11 in slice 0 inverted
+     - ``directed`` (``ready_turns``). Once the data is written the flag
+       toggles in every cycle, so the row is offered to the head only in
+       every second cycle. With the ring full its positions free every four
+       cycles, and behind 32 resumed sectors at a table delay of 20 they all
+       fall in cycles in which row 11 is not offered. Its hit waits 898
+       cycles.
+   * - Bit 2 of the pseudo-LRU bits stuck at 1 where they are read
+     - ``latency``. F then replaces D instead of C in the untouched set, and
+       the re-read of D gives a tenth miss where nine are expected.
 
 These survive:
 
@@ -464,6 +520,54 @@ These survive:
        cannot come earlier. From the RTL, a strobe can still be high on that
        first edge only when its key write was accepted after ``core_rst_n``
        fell, which the interface document treats as in flight.
+   * - Slice 0, row 0's data-written flag stuck at 1 where a hit in the
+       answer register is offered to the head
+     - A hit on row 0 can then enter the ring before its data is in the SRAM.
+       Its absorption read comes 11 cycles after the load. In those cycles
+       the five other ring positions read at most once each, and at most five
+       deals wait ahead of it in the write buffer, so at six round units the
+       write always lands before the read. Only the load moves earlier.
+   * - Slice 0, ``ver_fail`` of the answer register stuck at 0
+     - A failed fill answer then resumes its parked rows instead of failing
+       them. The version partition sends ``ver_fail`` only after it has set
+       the integrity error, which reaches the slices within a few cycles,
+       and a resumed sector's result is loaded at least 25 cycles later. That
+       result has status 1 and a zero tag, the same as a failed row's, so
+       only the response time changes.
+   * - Slice 0, turn pointer bit 7 stuck at 1
+     - After a reset, and after any pick above row 7, the search starts at
+       row 8 instead of after the row taken last. The order among ready rows
+       changes, but a ready row is still passed over only by the few rows
+       above row 7 (87 cycles longest in ``ready_turns``, as without the
+       mutant), and responses leave in any order.
+   * - Version partition, ``s2_lookup`` taken for every operation in stage 2
+     - A retried miss then also sends a lookup answer with ticket 0 and
+       ``ver_hit`` at 0. A sector holds ticket 0 in its slice only until its
+       own answer arrives, so the extra answer is taken only when the retry's
+       slot comes in the cycle just before a lookup with ticket 0, which no
+       run arranges. An advance with ticket 0 would only answer earlier.
+   * - Version partition, ``~advance_in_s1`` stuck at 1 in ``step_ok``
+     - An advance in stage 1 was launched after a cycle with
+       ``lkp_advance_ready`` high, so ``advance_ready_delayed`` already holds
+       the install back in that cycle. The term is redundant.
+   * - Version partition, bit 1 of one partial sum of ``handles_used`` stuck
+       at 1
+     - The count of busy handles then reads up to two high, which only holds
+       lookups back earlier when handles run short. ``handles_full`` still
+       passes with every read at its own version.
+   * - Version partition, ``set_waiting`` never set
+     - A new miss of a set could then take a way ahead of a miss of the set
+       that already waits, but only if it reaches the compare stage between
+       an install and the waiting miss's retry. C1, tried outside the runs at
+       every offset from 0 to 80 cycles after the top-node read, gives the
+       same response times with and without the mutant.
+
+Of the control draw, the version partition also keeps two survivors.
+``table_hit`` stuck at 0 in ``hit`` changes nothing, because a region in the
+miss table has no valid way that is not pending. ``stat_busy`` held at 0
+leaves ``STATUS.BUSY`` to the intake, dealer and merge, which are busy
+whenever a request is in flight, and that is all the interface document says
+of the bit.
 
 Open questions in the specification
 -----------------------------------

@@ -31,6 +31,11 @@ module mie_tb;
     localparam int RESET_CYCLES = 8;
     localparam real XBAR_PERIOD_NS = 0.909;
 
+    // A ready row is loaded after at most the eleven other rows, 44 cycles
+    // at six round units, so a hit that queues for the ring stays well inside
+    // this. A row that is passed over waits for the whole stream instead.
+    localparam int READY_WAIT_LIMIT = 150;
+
     // Clocks and resets
 
     real  period_ns = 1.0;

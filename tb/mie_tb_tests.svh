@@ -76,6 +76,28 @@ task automatic test_latency();
         end
         $display("advance response after %0d to %0d cycles", shortest, longest);
     end
+
+    // Pseudo-LRU victims in an untouched set, one request at a time
+    begin
+        int unsigned way_regions [$];
+        for (int k = 1; k <= 6; k++) way_regions.push_back(20'(k << 9) | 20'h0AB);
+
+        // A to D take the free ways 0 to 3 and leave the bits at zero. E then
+        // replaces A in way 0, which points the bits at way 2, so F replaces C
+        // and D still hits.
+        foreach (way_regions[k]) begin
+            u_mc.send_read(sector_address(way_regions[k], 1), random_data());
+            drain("pseudo-LRU fill");
+        end
+        u_mc.send_read(sector_address(way_regions[3], 2), random_data());
+        drain("pseudo-LRU hit");
+        reg_expect(REG_CNT_MISSES, 32'd9, '1);
+        u_mc.send_read(sector_address(way_regions[2], 2), random_data());
+        drain("pseudo-LRU miss");
+        reg_expect(REG_CNT_MISSES, 32'd10, '1);
+        reg_expect(REG_CNT_FILLS, 32'd10, '1);
+    end
+
     if (u_mc.latency_samples != 60) fail($sformatf("latency measured on %0d of 60 requests", u_mc.latency_samples));
     if (u_mc.max_latency > HIT_LATENCY_LIMIT)
         fail($sformatf("hit latency %0d cycles above the limit of %0d", u_mc.max_latency, HIT_LATENCY_LIMIT));
@@ -368,6 +390,8 @@ task automatic test_directed();
     else $display("fill under a lookup stream done in %0d cycles",
                   u_mc.done_cycle_of[address_a] - u_mc.accept_cycle_of[address_a]);
     report_case('{"S5"}, "fill_under_stream", start);
+
+    test_ready_turns();
 
     report_walker("directed");
     check_counters("end of directed");
@@ -1493,6 +1517,58 @@ task automatic test_park_resume();
         end
         drain("parked sectors resuming under hits");
     end
+endtask
+
+// Hits that queue for the ring behind sectors resuming from a fill
+task automatic test_ready_turns();
+    int unsigned hot [$];
+    int          round;
+
+    for (int k = 0; k < 8; k++) hot.push_back(20'h0C0C0 + 20'(k));
+    warm(hot);
+    u_table.stall_percent = 0;
+    u_mc.rsp_stall_percent = 0;
+
+    // Five to eight sectors of each slice park on one slow fill while hits
+    // arrive on every cycle. When the fill returns, every slice has more ready
+    // rows than ring positions, and the hit stream keeps it that way. The
+    // parked count and the table delay move the phase of the ring's free
+    // positions against the deals.
+    round = 0;
+    for (int parked = 20; parked <= 32; parked += 4) begin
+        for (int delay = 20; delay <= 30; delay += 10) begin
+            logic [39:0] stream [$];
+            longint      longest;
+            longint      cycles;
+            u_table.delay_min = delay;
+            u_table.delay_max = delay;
+            for (int i = 0; i < parked; i++) u_mc.send_write(sector_address(20'h0C800 + 20'(round), i), random_data());
+            round++;
+            for (int i = 0; i < 1024; i++) begin
+                logic [39:0] address;
+                address = sector_address(hot[i % 8], i / 8);
+                stream.push_back(address);
+                if (i % 2 == 0) u_mc.send_write(address, random_data());
+                else u_mc.send_read(address, random_data());
+            end
+            drain("hits queued behind resumed sectors");
+
+            longest = 0;
+            foreach (stream[i]) begin
+                if (!u_mc.done_cycle_of.exists(stream[i]) || u_mc.done_cycle_of[stream[i]] < u_mc.accept_cycle_of[stream[i]]) begin
+                    fail($sformatf("hit 0x%010h queued behind resumed sectors got no response", stream[i]));
+                    continue;
+                end
+                cycles = u_mc.done_cycle_of[stream[i]] - u_mc.accept_cycle_of[stream[i]];
+                if (cycles > longest) longest = cycles;
+            end
+            $display("hits behind %0d resumed sectors at table delay %0d: longest %0d cycles", parked, delay, longest);
+            if (longest > READY_WAIT_LIMIT)
+                fail($sformatf("a hit behind %0d resumed sectors took %0d cycles, limit %0d", parked, longest, READY_WAIT_LIMIT));
+        end
+    end
+    u_table.delay_min = 2;
+    u_table.delay_max = 2;
 endtask
 
 // A miss of an idle set is not held back by a waiting miss in miss-table entries 0 to 3
