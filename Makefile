@@ -28,6 +28,7 @@ help:
 	@echo "  make signoff              every level to GDS, the sign-off command on each, then make checks"
 	@echo "  make signoff-LEVEL        the sign-off command on one level, into build/signoff/LEVEL"
 	@echo "  make power-sources        the top's supply feed points in its sign-off configuration"
+	@echo "  make layout-images        pictures of the final layouts under doc/images"
 	@echo "  make test-place-faults    the placement checks on an unconnected supply, a bad macro and a miswired scan enable"
 	@echo "Synthesis and equivalence: make synth-LEVEL, make eqcheck-LEVEL"
 	@echo "Testbench: make bench (Verilator and four-state), make model-test, make vectors"
@@ -66,6 +67,17 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: views-%
 power-sources: final-mie_top
 	python3 scripts/power_sources.py --def build/mie_top/final/mie_top.def --pitch 43.2 --pad 16 --step 4 \
 	  --rail VDD=21.6 --rail VSS=43.2 --config signoff/mie_top.toml
+
+# Pictures of the final layouts for the documents, cells coloured by unit
+LAYOUT_VIEW_LEFS = $(foreach part,mie_slice mie_version,--lef build/$(part)/views/$(part).lef)
+
+.PHONY: layout-images
+layout-images: $(addprefix final-,$(SIGNOFF_LEVELS))
+	for level in $(SIGNOFF_LEVELS); do \
+	  python3 flow/scripts/place_image.py --level $$level \
+	    $$( [ $$level = mie_top ] && echo "$(LAYOUT_VIEW_LEFS)" ) \
+	    --def build/$$level/final/$$level.def --width 600 doc/images/$${level}_final.png || exit 1; \
+	done
 
 # checks of every landing; the last line counts passed and failed steps
 .PHONY: ci
