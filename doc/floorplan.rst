@@ -379,8 +379,11 @@ run east-west on M4, so each SRAM gets its own M5 straps every 2.7 um, joined
 to the M4 pins below and to the M6 straps above.
 
 The top repeats M5 and M6 every 10.8 um in the spine, strip and channels,
-and adds M7 (0.544 um, every 10.8 um), M8 and M9 (1.6 um, every 21.6 um,
-with 1 um spacing as the spacing table asks for straps of this length). Its
+and adds M7 (0.544 um, every 10.8 um), M8 and M9 (1.6 um, every 10.8 um,
+with 1 um spacing as the spacing table asks for straps of this length). M8
+and M9 were every 21.6 um at first, and the top's first sign-off read 4.6%
+of drop on VDD and 3.3% on VSS, worst at the middle of the version
+partition, which draws 61 mW. Its
 supply pins are on M9. Over each block an M7 strap grid lands on the block's
 M6 pins and joins M8. Vias from M6 to M7 and from M8 to M9 get an explicit cut
 pitch (0.078 and 0.114 um), because the default via arrays break the V6 and
@@ -389,11 +392,11 @@ and 2.0% at the top, with 5 mW for each 64x256 SRAM and 6 mW for each
 256x128.
 
 The top is fed from bumps above its M9 straps. Each rail has its bumps on a
-square grid of 43.2 um, twice the M9 strap pitch, with the first VDD bump
+square grid of 43.2 um, four times the M9 strap pitch, with the first VDD bump
 21.6 um from the die's south-west corner and the VSS grid offset by half a
 pitch in both directions, so every 21.6 um column of straps has bumps of one
-rail. A pad is 16 um square and feeds the M9 strap of its own rail that runs
-under it, at points 4 um apart. ``scripts/power_sources.py`` reads the
+rail. A pad is 16 um square and feeds the M9 straps of its own rail that
+run under it, at points 4 um apart. ``scripts/power_sources.py`` reads the
 straps from the top's DEF and writes these points into the top's sign-off
 configuration (``[power]``), where sign-off's drop analysis starts from
 them. A partition is fed over its M6 supply pins.
@@ -421,7 +424,10 @@ pin back on the register tree, stitches the scan chains again in leaf order
 An SRAM's clock pin goes on the tree of the flop nearest to it, among the
 flops on the SRAM's own clock net, so that a clock gate never lies between
 them. It takes the net of that flop's branch whose arrival is nearest to a
-lead before the flop's leaf, set per level in ``plan.tcl``. The fakeram
+lead before the flop's leaf, set per level in ``plan.tcl``, through a
+BUFx12f of its own. Hung straight on a branch net, the pin's 25 fF slowed
+every leaf below that net by about 70 ps at the slow corner, and port
+registers on those leaves broke the port skew limit. The fakeram
 inputs need about 50 ps of hold. In the version partition the pins came 50
 to 90 ps after the registers on their leaves, so they take a lead of 50 ps,
 one buffer up the branch, which cut the hold buffers from 1,852 to 1,104.
@@ -440,9 +446,10 @@ delay at 400 ps at the slow corner, which holds that cost to 40 ps, the
 setup uncertainty plus 10 ps. The cap covers every clock pin, SRAMs and the
 registers behind clock gates included.
 
-At the top, the views of the partitions come from their clock-tree
-databases (``make abstract-LEVEL`` reads ``4_cts.odb``), so they carry
-each partition's insertion delay, and the builder balances the top's own
+At the top, the views of the partitions come from their routed databases
+with extracted parasitics (``make abstract-LEVEL`` reads ``6_final.odb``
+and ``6_final.spef``, one corner a session), so they carry each
+partition's insertion delay, and the builder balances the top's own
 registers to the partitions' registers behind their pins. A top register
 therefore sits at the partition's insertion delay plus the top's trunk to
 the partition pins. The trunk from the east port to the far slices is about

@@ -245,3 +245,13 @@ Floorplan
 
 The floorplan, the power grid and the clock plan are in Floorplan, and the
 clock definitions, port budgets and exceptions in Constraints.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``dc3652e``, which added the partition reset
+registers in ``u_clocks``. From there on an RTL change needs a reason from a
+report, a review or a failing test, and is listed here with that reason. The
+testbench, constraints and layout scripts may still change.
+
+No RTL change has been made since.

@@ -110,8 +110,10 @@ namespace eval ::mie {
     {u_clocks.divider* reg_clk core_clk}
   }
 
-  # power grid: the top's reaches M9; strap pitch per layer in um
+  # power grid: the top's reaches M9; strap pitch per layer in um. At 21.6 um
+  # on M8 and M9 the first sign-off of the top read 4.6% of drop on VDD at
+  # the version partition, against 2%.
   variable grid_style top
   variable strap_pitch
-  array set strap_pitch {M5 10.8 M6 10.8 M7 10.8 M8 21.6 M9 21.6}
+  array set strap_pitch {M5 10.8 M6 10.8 M7 10.8 M8 10.8 M9 10.8}
 }
