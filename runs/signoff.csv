@@ -1,0 +1,29 @@
+name,figure,value
+mie_slice,bench_hit_latency_cycles,33
+mie_slice,bench_sectors_per_kcycle,1000
+mie_slice,cell_area_um2,4636.72
+mie_slice,core_area_um2,10965.3
+mie_slice,die_area_um2,11477.4
+mie_slice,excepted_endpoints,6456
+mie_slice,exceptions,4
+mie_slice,hold_slack_ns,0.010711
+mie_slice,period_ns,1
+mie_slice,power_mw,14.6138
+mie_slice,setup_slack_ns,0.064791
+mie_slice,synth_cells,22601
+mie_slice,timed_endpoints,20150
+mie_slice,wire_length_um,243178
+mie_version,bench_hit_latency_cycles,33
+mie_version,bench_sectors_per_kcycle,1000
+mie_version,cell_area_um2,3865.61
+mie_version,core_area_um2,23727.5
+mie_version,die_area_um2,24401.1
+mie_version,excepted_endpoints,4607
+mie_version,exceptions,4
+mie_version,hold_slack_ns,0.012201
+mie_version,period_ns,1
+mie_version,power_mw,60.5409
+mie_version,setup_slack_ns,0.041282
+mie_version,synth_cells,22990
+mie_version,timed_endpoints,16253
+mie_version,wire_length_um,274331
