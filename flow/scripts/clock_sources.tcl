@@ -25,6 +25,10 @@ proc driver_of {net} {
   return "NULL"
 }
 
+# the buffer that drives each moved clock pin, and its delay at the slow corner
+set source_buffer BUFx6f_ASAP7_75t_R
+set source_buffer_delay 25.0
+
 foreach entry $::mie::clock_sources {
   lassign $entry pattern generated reference
   set flops {}
@@ -60,7 +64,7 @@ foreach entry $::mie::clock_sources {
   set shift [expr {[median [register_latencies $generated]] - [median [register_latencies $reference]]}]
   set clock_pin [$flop findITerm CLK]
   set arrival [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]
-  set target [expr {$arrival - $shift}]
+  set target [expr {$arrival - $shift - $source_buffer_delay}]
   set best_net [$clock_pin getNet]
   set best_arrival $arrival
   set net $best_net
@@ -92,6 +96,15 @@ foreach entry $::mie::clock_sources {
   }
   $clock_pin disconnect
   $clock_pin connect $best_net
+
+  # On its own the pin hung at the end of a long wire from that net, and the
+  # first routed top had 180 ps of slew there at the typical corner, against
+  # 60 ps. A buffer beside the register drives it.
+  lassign [$flop getLocation] flop_x flop_y
+  set units [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $source_buffer -load_pins [get_pins "[$flop getName]/CLK"] \
+    -location [list [expr {double($flop_x) / $units}] [expr {double($flop_y) / $units}]] \
+    -buffer_name clock_source_buffer -net_name clock_source_net
 
   # The register's output is now a clock source, and repair pads no clock
   # net, so its scan successor is fed through a buffer of its own, which
