@@ -62,4 +62,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 
 # routing: the router's finishing pass on the markers that its rounds leave
-export POST_DETAIL_ROUTE_TCL  = $(MIE_FLOW_SCRIPTS)/route_post.tcl
+export POST_DETAIL_ROUTE_TCL  = $(MIE_ROOT)/tools/route_post.tcl
