@@ -34,7 +34,7 @@ FLOW_IMPORT_INPUTS   = $(call FLOW_NETLIST,$1) $(sort $(wildcard $(FLOW_SDC_DIR)
                        $(call FLOW_ABSTRACTS,$1)
 FLOW_FLOOR_INPUTS    = $(call FLOW_STAMPS,$1)/import $(FLOW_ROOT)/flow/$1/config.mk $(FLOW_ROOT)/flow/$1/plan.tcl \
                        $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_swap.tcl macros.tcl pdn.tcl)
-FLOW_PLACE_INPUTS    = $(call FLOW_STAMPS,$1)/floorplan $(addprefix $(FLOW_ROOT)/flow/scripts/,pins.tcl scan_stitch.tcl net_layers.tcl spares.tcl write_def.tcl dont_use.tcl port_buffers.tcl)
+FLOW_PLACE_INPUTS    = $(call FLOW_STAMPS,$1)/floorplan $(addprefix $(FLOW_ROOT)/flow/scripts/,pins.tcl scan_stitch.tcl spares.tcl write_def.tcl dont_use.tcl port_buffers.tcl) $(FLOW_ROOT)/tools/net_layers.tcl
 FLOW_CHECK_INPUTS    = $(call FLOW_STAMPS,$1)/place $(FLOW_ROOT)/flow/scripts/check_place.tcl \
                        $(FLOW_ROOT)/scripts/check_floorplan.py
 

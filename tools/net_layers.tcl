@@ -1,6 +1,6 @@
 # Routing layers of the long bus nets from the level's plan
 
-source [file join [file dirname [info script]] .. $::env(DESIGN_NAME) plan.tcl]
+source [file join [file dirname [info script]] .. flow $::env(DESIGN_NAME) plan.tcl]
 
 set block [ord::get_db_block]
 
