@@ -53,13 +53,10 @@ Top
 
 With partition views from the routed partitions and the partition reset
 registers in the RTL, the top met timing at global route except the
-crossbar outputs, but detailed routing left 54,401 violations
-(``top-route-1``)::
-
-    [WARNING DRT-9910] 54401 violations are left after 3 rounds; this layout does not close.
-    [INFO DRT-9984] Why: 36910 nets met in far more places than rounds can part.
-
-Most lay in the 2.7 um band north of ``u_slice3``, where repair had packed
+crossbar outputs, but detailed routing left 54,401 violations after three
+rounds and gave up, with 36,910 nets crossing in more places than it could
+part (``top-route-1``; the router's own lines are in
+``tools/logs/top-route-1.txt``). Most lay in the 2.7 um band north of ``u_slice3``, where repair had packed
 344 buffers of ``xb_out_data`` and pushed them west along the band. The
 north and south bands grew by 8.64 um each (die 220.32 x 467.64 um), and the
 route then ended with one short and its cut spacing (``top-route-2``),

@@ -39,3 +39,9 @@ top-cts-4,mie_top,clock tree (repair_timing),0.029,0.000,0.004,not run,not run,n
 top-grt-2,mie_top,global route (repair_timing),-0.046,-0.096,0.010,13,not run,not recorded
 slice-route-3,mie_slice,final (detailed route),0.028,0.000,0.012,13,0,not recorded
 slice-route-4,mie_slice,final (detailed route),0.018,0.000,0.011,18,0,not recorded
+slice-route-5,mie_slice,sign-off (whole run),0.065,0.000,0.011,14,0,4637
+version-route-2,mie_version,final (detailed route),not recorded,not recorded,not recorded,60,0,not recorded
+version-route-4,mie_version,sign-off (whole run),0.041,0.000,0.012,52,0,3866
+top-route-1,mie_top,detailed route (did not close),0.020,0.000,0.027,10,54401,not recorded
+top-route-2,mie_top,final (detailed route),0.043,0.000,0.027,2,2,not recorded
+top-route-3,mie_top,sign-off (stopped before drc),0.035,0.000,-0.002,2,0,not recorded
