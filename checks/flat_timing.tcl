@@ -54,6 +54,21 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECKS_SDC)
 set_propagated_clock [all_clocks]
 
+# Each partition's own functional SDC holds the SE pins of its scan flops at
+# 0 and cuts their SI setup (see the Constraints document, Scan flops in
+# functional mode). The top's SDC reaches only the top's own flops, so flat,
+# the same is set here for every scan flop of every level.
+if {$mode == "func"} {
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
+  if {[llength $scan_flops] == 0} {
+    puts "FAIL: flat $mode $corner: no scan flops found"
+    exit 1
+  }
+  set_case_analysis 0 [get_pins -of_objects $scan_flops -filter "name == SE"]
+  set_false_path -setup -to [get_pins -of_objects $scan_flops -filter "name == SI"]
+  puts "flat $mode $corner: functional scan constraints set on [llength $scan_flops] scan flops of every level"
+}
+
 # report
 report_checks -path_delay max -group_path_count 10 > $::env(CHECKS_REPORT)
 report_checks -path_delay min -group_path_count 10 >> $::env(CHECKS_REPORT)
