@@ -6,7 +6,10 @@ lie outside its checks: whether every scan chain shifts, whether the top comes
 out of reset with known control outputs, the share of SLVT cells, the
 utilization and channel widths of the floorplan, the clock insertion delay of
 each level and the timing of the whole block flat across its levels. These
-checks cover exactly those. None of them repeats a check that sign-off makes.
+checks cover exactly those. None of them repeats a check that sign-off makes:
+the skew of the port registers and the clock skew are judged by sign-off's
+clocks check. No SDC of the project limits the slew on clock paths, so there
+is no clock-pin slew check of our own either.
 
 Each check is a make target in ``checks/checks.mk``. It prints one ``PASS`` or
 ``FAIL`` line per item and exits non-zero on any ``FAIL``. A check that can't
@@ -42,7 +45,9 @@ below). Work files go to ``build/checks/``.
    * - ``check-clocks-LEVEL``
      - Clock insertion delay at the slow and fast corners, after the clock
        tree
-     - A target per clock, not stated yet
+     - The caps of the Floorplan document (Clock plan): 400 ps in a
+       partition, 550 ps for the top's core and register clocks, 400 ps for
+       the crossbar clock
    * - ``check-flat-timing``
      - Setup and hold of the top flat, with all five partition copies, in both
        modes at both corners
@@ -227,9 +232,10 @@ without extracted parasitics so far.
 Results
 -------
 
-From ``make checks`` on the placed databases in the build folder, with the
-repository at commit ``b63945f``, and on the slice's database after clock tree
-synthesis.
+From ``make checks`` on the final layouts of runs ``slice-route-5``,
+``version-route-4`` and ``top-route-4``, with the sign-off outputs of those
+runs for flat timing, at commit ``@@COMMIT@@``. Every check was also run on
+its bad input (``make test-checks``) and failed there, as it must.
 
 .. list-table::
    :header-rows: 1
@@ -239,36 +245,48 @@ synthesis.
      - ``mie_version``
      - ``mie_top``
    * - Scan shift
-     - PASS, 6,456 flops
-     - PASS, 4,607 flops
-     - PASS, 2,979, 255 and 578 flops
+     - PASS, one chain of 6,456 flops
+     - PASS, one chain of 4,607 flops
+     - PASS, chains of 2,984, 255 and 578 flops
    * - SLVT share
-     - PASS, 0.4%
-     - PASS, 3.9%
-     - PASS, 9.8%
-   * - Utilization, synthesized (placed)
-     - PASS, 54.4% (54.8%)
-     - PASS, 51.7% (51.3%)
+     - PASS, 0.3%
+     - PASS, 1.0%
+     - PASS, 23.4%
+   * - Utilization, synthesized
+     - PASS, 54.4%
+     - PASS, 51.7%
      -
    * - Channels
      -
      -
      - PASS, 7.02, 11.34, 9.99 and 7.02 um
-   * - Clock insertion delay
-     - FAIL, 229.7 to 314.1 ps slow and 122.7 to 167.2 ps fast, no target
-       stated
-     - FAIL, no clock tree
-     - FAIL, no clock tree
+   * - Clock insertion delay, slow corner
+     - PASS, 193.2 to 293.8 ps (cap 400)
+     - PASS, 211.1 to 305.4 ps (cap 400)
+     - ``core_clk`` PASS, 152.3 to 482.9 ps (cap 550); ``xbar_clk`` PASS,
+       236.3 to 287.9 ps (cap 400); ``reg_clk`` FAIL, 503.5 to 597.1 ps
+       (cap 550)
    * - Reset from X
      -
      -
-     - PASS, all nine outputs known
-   * - Flat timing
+     - PASS, all nine control outputs known
+   * - Flat timing, func
      -
      -
-     - FAIL, no routed layout
+     - PASS, setup +26.3 ps at SS, hold +13.0 ps at FF
+   * - Flat timing, shift
+     -
+     -
+     - PASS, setup +824.8 ps at SS, hold +13.0 ps at FF
 
-The slice's insertion delay comes from estimated wires, not extracted ones.
-The version partition counts 4,607 flops on its chain where the Floorplan
-document's table of chains gives 4,579, and the top's core chain 2,979 where
-it gives 2,988.
+The one miss is the register clock's insertion delay. The cap in the
+Floorplan document (Clock plan) gave ``reg_clk`` the core clock's 550 ps,
+but the register clock starts at the divider's output, so its latency also
+holds the divider's clock-to-output and the test clock mux. Sign-off's
+timing and clock checks pass on that tree, and the miss stands in the
+pending list.
+
+The clock figures come from estimated wires on the final database, not from
+the extracted parasitics that sign-off reads. Flat timing uses sign-off's
+extracted parasitics of each level, one copy of the slice's for each of the
+four slices.
