@@ -234,7 +234,7 @@ Results
 
 From ``make checks`` on the final layouts of runs ``slice-route-5``,
 ``version-route-4`` and ``top-route-4``, with the sign-off outputs of those
-runs for flat timing, at commit ``@@COMMIT@@``. Every check was also run on
+runs for flat timing, at commit ``64f8a0b``. Every check was also run on
 its bad input (``make test-checks``) and failed there, as it must.
 
 .. list-table::

@@ -73,20 +73,205 @@ test clock mux. The flow repairs hold in functional mode only, so the top's
 flow SDC (``constraints/mie_top.flow.sdc``) lets those inputs arrive 60 ps
 early; sign-off reads the mode files without that line.
 
-.. list-table:: Sign-off of the final layouts (slow corner for setup, fast for hold)
+The second sign-off of the top (``top-route-3``, stopped before its DRC
+check, since the layout was about to change) found three misses:
+
+- hold at the fast corner on 24 inputs of the table port, 1.8 ps short
+  after three hold buffers each (16.9 ps in all). The routed repair after
+  detailed routing now keeps 20 ps of hold in hand.
+- static drop of 4.6% on VDD and 3.3% on VSS at the middle of the version
+  partition, against the top's 2%. M8 and M9 straps now come every 10.8 um
+  instead of 21.6, which also puts two feed points of each pad on the M9
+  straps of its rail.
+- 180 ps of slew at the typical corner on the divider's clock pin, which
+  ``clock_sources.tcl`` moves up the core tree to balance ``reg_clk``. The
+  pin hung at the end of a long wire from its new net; a BUFx6f beside the
+  divider now drives it.
+
+With those three changes ``top-route-4`` passes every sign-off check.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``top-route-4`` was built in a fresh clone of the repository, from
+synthesis on, with ``make final-mie_top`` (which builds both partitions and
+their views first). Its slice and version partition came out with the same
+DEF, byte for byte, as the layouts signed off in ``slice-route-5`` and
+``version-route-4``. Their GDS files differ in their time stamps, though, and
+sign-off's levels check asks for a passing run of each partition on the very
+GDS that the top reads, so the top's run fails that one check::
+
+    FAIL  levels       0 of 2 items passed, 0 s
+            fail mie_slice: no run of its own has judged this GDS; see 'signoff help levels'
+            fail mie_version: no run of its own has judged this GDS; see 'signoff help levels'
+
+The partitions' sign-off runs on this build, and a second whole run of the
+top after them, had not ended when this record was written; the item stands
+in the pending list.
+
+.. list-table:: Sign-off of the final layouts
    :header-rows: 1
 
-   * - Level
-     - Run
-     - Setup, ps
-     - Hold, ps
-     - DRC
+   * - Level, run
+     - Setup at SS, ps
+     - Hold at FF, ps
+     - DRC, router
      - IR drop
+     - Utilization
+     - SLVT
      - Verdict
-   * - ``mie_slice``
-     - ``slice-route-5``
-     - +64.8
-     - +10.7
-     - 0 (17,410 stock markers not judged)
+   * - ``mie_slice``, ``slice-route-5``
+     - +64.8 func, +4,295 shift
+     - +10.7 func and shift
+     - 0, 0
      - 0.26%
-     - every check passes; FAIL only on pending rows that no longer apply
+     - 56.9%
+     - 0.3%
+     - SIGNOFF PASS
+   * - ``mie_version``, ``version-route-4``
+     - +41.3 func, +4,271 shift
+     - +12.2 func and shift
+     - 0, 0
+     - 0.35%
+     - 52.2%
+     - 1.0%
+     - SIGNOFF PASS
+   * - ``mie_top``, ``top-route-4``
+     - core +44.5, crossbar +26.4, register +277.9 func; +824.7 shift
+     - +19.2 func and shift
+     - 0, 0
+     - 1.29%
+     - 73.7%
+     - 23.4%
+     - every check passes but levels (see below)
+
+TNS is 0 at every level, mode and corner. Setup in shift mode is against
+the 10 ns scan clock. ASAP7 has no antenna rules, so sign-off's antenna
+check does not apply at any level. The DRC deck ran on windows of each die
+(36 of 126 for the slice), and markers in the rules that stock blocks also
+break were counted but not judged (17,410 in the slice, 22,684 in the
+version partition).
+
+Sign-off report excerpts
+------------------------
+
+``make signoff-mie_slice`` on ``slice-route-5``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 20 s
+    PASS  grid         7 of 7 items passed, 28 s
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  structure    6 of 6 items passed, 41 s
+    PASS  design       14 of 14 items passed, 60 s
+    PASS  lvs          7 of 7 items passed, 131 s
+    PASS  equiv        6 of 6 items passed, 176 s
+    PASS  routing      6 of 6 items passed, 240 s
+    PASS  crossings    2 of 2 items passed, 326 s
+    PASS  parasitics   3 of 3 items passed, 352 s
+    PASS  electrical   13 of 13 items passed, 353 s
+    PASS  slack        36 of 36 items passed, 353 s
+    PASS  corners      11 of 11 items passed, 353 s
+    PASS  macros       7 of 7 items passed, 363 s
+    PASS  power        3 of 3 items passed, 1006 s
+    PASS  ir           2 of 2 items passed, 1241 s
+    PASS  exceptions   3 of 3 items passed, 1245 s
+    PASS  clocks       10 of 10 items passed, 1246 s
+    PASS  constrained  19 of 19 items passed, 1246 s
+    PASS  sdc          20 of 20 items passed, 1249 s
+    PASS  bench        15 of 15 items passed, 1309 s
+    PASS  coverage     3 of 3 items passed, 1358 s
+    PASS  rtl          6 of 6 items passed, 1368 s
+    PASS  drc          3 of 3 items passed, 1571 s
+    PASS  gatesim      24 of 24 items passed, 1599 s
+    PASS  mutants      2 of 2 items passed, 1847 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mie_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+``make signoff-mie_version`` on ``version-route-4``::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 37 s
+    PASS  grid         7 of 7 items passed, 55 s
+    PASS  size         2 of 2 items passed, 57 s
+    PASS  structure    6 of 6 items passed, 62 s
+    PASS  design       14 of 14 items passed, 80 s
+    PASS  lvs          7 of 7 items passed, 208 s
+    PASS  parasitics   3 of 3 items passed, 263 s
+    PASS  electrical   13 of 13 items passed, 263 s
+    PASS  slack        36 of 36 items passed, 264 s
+    PASS  corners      11 of 11 items passed, 264 s
+    PASS  crossings    2 of 2 items passed, 317 s
+    PASS  rtl          6 of 6 items passed, 412 s
+    PASS  macros       7 of 7 items passed, 428 s
+    PASS  equiv        6 of 6 items passed, 477 s
+    PASS  power        3 of 3 items passed, 887 s
+    PASS  bench        15 of 15 items passed, 1105 s
+    PASS  routing      6 of 6 items passed, 1252 s
+    PASS  coverage     3 of 3 items passed, 1392 s
+    PASS  ir           2 of 2 items passed, 1455 s
+    PASS  drc          3 of 3 items passed, 1533 s
+    PASS  gatesim      24 of 24 items passed, 1538 s
+    PASS  mutants      2 of 2 items passed, 1726 s
+    PASS  clocks       10 of 10 items passed, 1741 s
+    PASS  exceptions   3 of 3 items passed, 1741 s
+    PASS  constrained  19 of 19 items passed, 1741 s
+    PASS  sdc          20 of 20 items passed, 1741 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mie_version: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+``make signoff-mie_top`` on ``top-route-4``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 49 s
+    PASS  size         2 of 2 items passed, 55 s
+    PASS  structure    6 of 6 items passed, 61 s
+    PASS  equiv        6 of 6 items passed, 81 s
+    PASS  design       14 of 14 items passed, 89 s
+    PASS  parasitics   3 of 3 items passed, 156 s
+    PASS  electrical   13 of 13 items passed, 156 s
+    PASS  slack        36 of 36 items passed, 156 s
+    PASS  corners      11 of 11 items passed, 160 s
+    PASS  grid         7 of 7 items passed, 167 s
+    PASS  rtl          6 of 6 items passed, 241 s
+    PASS  bench        16 of 16 items passed, 602 s
+    PASS  crossings    4 of 4 items passed, 658 s
+    PASS  macros       11 of 11 items passed, 730 s
+    PASS  routing      6 of 6 items passed, 998 s
+    PASS  gatesim      24 of 24 items passed, 1022 s
+    PASS  exceptions   3 of 3 items passed, 1046 s
+    PASS  clocks       19 of 19 items passed, 1078 s
+    PASS  constrained  19 of 19 items passed, 1079 s
+    PASS  power        4 of 4 items passed, 1081 s
+    PASS  sdc          21 of 21 items passed, 1085 s
+    PASS  coverage     3 of 3 items passed, 1087 s
+    PASS  ir           2 of 2 items passed, 1385 s
+    PASS  mutants      2 of 2 items passed, 1820 s
+    PASS  lvs          7 of 7 items passed, 2016 s
+    PASS  drc          3 of 3 items passed, 4478 s
+    FAIL  levels       0 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL mie_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+What was not run
+----------------
+
+Each level had one whole sign-off run on its final layout, in the default
+draw of DRC windows and mutants; no other seed was drawn. The top's DRC ran
+on 217 of its 1,081 windows, and took 75 minutes of the top's run.

@@ -45,3 +45,4 @@ version-route-4,mie_version,sign-off (whole run),0.041,0.000,0.012,52,0,3866
 top-route-1,mie_top,detailed route (did not close),0.020,0.000,0.027,10,54401,not recorded
 top-route-2,mie_top,final (detailed route),0.043,0.000,0.027,2,2,not recorded
 top-route-3,mie_top,sign-off (stopped before drc),0.035,0.000,-0.002,2,0,not recorded
+top-route-4,mie_top,sign-off (whole run),0.026,0.000,0.019,7,0,4253
