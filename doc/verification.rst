@@ -434,6 +434,10 @@ Measured figures
 
 The coverage check lists nothing as uncovered, and the sign-off configuration
 has no coverage exclusions. Two points in constant functions are not counted.
+Coverage and the top's mutants run in CI (``make ci``, step
+``signoff-mie_top``), and the whole sign-off runs of ``slice-route-5``,
+``version-route-4`` and ``top-route-4`` measured the same 100% of lines and
+branches and the same mutant counts.
 
 Mutants
 -------
