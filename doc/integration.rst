@@ -13,9 +13,12 @@ The GPU top uses the block's LEF abstract, its Liberty models (slow, typical
 and fast) and its SDC. The GDS, the gate netlist and the SPEF are for the
 chip's merge, equivalence and sign-off. They are written from the routed
 layout, one Liberty corner per session so that each view keeps its own
-clock-to-output times. The layout is placed but not yet routed, so the only
-views written so far are the partitions' placement-stage LEF and Liberty,
-which the top uses as estimates.
+clock-to-output times, from an SDC without ``set_driving_cell`` so that
+the driver of the clock port is not counted into every arc. ``make
+views-mie_top`` writes them under ``build/mie_top/views``: ``mie_top.gds``,
+``mie_top.lef``, ``mie_top_SS.lib``, ``mie_top_TT.lib``, ``mie_top_FF.lib``,
+``mie_top.v``, ``mie_top.spef`` and ``mie_top.sdc``. The die is
+220.32 x 467.64 um.
 
 Placement and pins
 ------------------
