@@ -105,9 +105,11 @@ GDS that the top reads, so the top's run fails that one check::
             fail mie_slice: no run of its own has judged this GDS; see 'signoff help levels'
             fail mie_version: no run of its own has judged this GDS; see 'signoff help levels'
 
-The partitions' sign-off runs on this build, and a second whole run of the
-top after them, had not ended when this record was written; the item stands
-in the pending list.
+Both partitions were then run again on this build and passed again, with
+the same figures (SIGNOFF PASS, ``runs/signoff.csv`` unchanged). The levels
+check alone (``signoff run signoff/mie_top.toml --only levels``) then
+passes. A second whole run of the top had not ended when this record was
+written, so the top has no SIGNOFF PASS on record yet.
 
 .. list-table:: Sign-off of the final layouts
    :header-rows: 1
