@@ -23,3 +23,9 @@ name = "core_clk"
 modes = ["func"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at the starting utilization of 54%
+[[goal]]
+figure = "die_area_um2"
+min = 11250
+max = 11600

@@ -65,3 +65,8 @@ min = 990
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 36
+
+# outline of the partitions, channels of at most 12 um and the top's own logic, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 104000

@@ -23,3 +23,9 @@ name = "core_clk"
 modes = ["func"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at the starting utilization of 52%
+[[goal]]
+figure = "die_area_um2"
+min = 23900
+max = 24650
