@@ -158,7 +158,7 @@ checks_expect_failure = if ( $3 ) > $(call CHECKS_CASE,$1)/check.log 2>&1; then 
     echo "case $1: the check failed, but not with '$2'"; exit 1; fi; \
   echo "case $1: the check rejected the bad input, as it must"
 
-CHECKS_TEST_CASES := scan_cut scan_short reset_x vt util channels clocks flat_timing
+CHECKS_TEST_CASES := scan_cut scan_short reset_x vt util channels clocks flat_timing gds_stamps
 .PHONY: test-checks $(addprefix test-check-,$(CHECKS_TEST_CASES))
 test-checks: $(addprefix test-check-,$(CHECKS_TEST_CASES))
 
@@ -221,3 +221,10 @@ test-check-flat_timing:
 	@$(call checks_expect_failure,flat_timing,no routed layout to time yet, \
 	  $(call checks_flat,func,slow,$$(cat $(call CHECKS_CASE,flat_timing)/netlists.txt), \
 	    $$(cat $(call CHECKS_CASE,flat_timing)/parasitics.txt),$(call CHECKS_CASE,flat_timing)/run))
+
+# The GDS stamp setter must refuse a stream cut short, rather than write it.
+test-check-gds_stamps:
+	@$(call checks_case_folder,gds_stamps)
+	@head -c 100000 $(CHECKS_BUILD_ROOT)/mie_slice/final/mie_slice.gds > $(call CHECKS_CASE,gds_stamps)/cut.gds
+	@$(call checks_expect_failure,gds_stamps,not a GDSII stream, \
+	  $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/gds_stamps.py $(call CHECKS_CASE,gds_stamps)/cut.gds)
