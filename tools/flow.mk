@@ -182,14 +182,18 @@ $(FLOW_BUILD_ROOT)/%/stamps/route: $(FLOW_BUILD_ROOT)/%/stamps/grt FORCE
 	  grep -E "DRT-0199|Number of violations|antenna" $(call FLOW_LOG,$*,5_2_route) | tail -6)
 
 # Final database, DEF, netlist and GDS, copied to the paths that the
-# sign-off configuration names. The DEF is written again from the database,
+# sign-off configuration names. The GDS writer stamps every structure with
+# the time of writing, so the stamps are set to one fixed date: a rebuild of
+# the same layout then gives the same file, and the top's levels check finds
+# the GDS that each partition's sign-off judged. The DEF is written again from the database,
 # since the stock one carries blockages that DEF readers refuse (write_def.tcl).
 FLOW_FINAL = $(call FLOW_BUILD,$1)/final
 
 $(FLOW_BUILD_ROOT)/%/stamps/final: $(FLOW_BUILD_ROOT)/%/stamps/route FORCE
-	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/route $(FLOW_ROOT)/flow/scripts/final_pre.tcl, \
+	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/route $(FLOW_ROOT)/flow/scripts/final_pre.tcl $(FLOW_ROOT)/scripts/gds_stamps.py, \
 	  $(call FLOW_ORFS,$*) PRE_FINAL_REPORT_TCL=$(FLOW_ROOT)/flow/scripts/final_pre.tcl $(call FLOW_VIEW_GDS,$*) \
 	    do-finish do-gds > /dev/null && \
+	  $(PYTHON) $(FLOW_ROOT)/scripts/gds_stamps.py $(call FLOW_RESULTS,$*)/6_final.gds && \
 	  mkdir -p $(call FLOW_FINAL,$*) && \
 	  $(call FLOW_ORFS,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_final \
 	    ODB_FILE=$(call FLOW_RESULTS,$*)/6_final.odb DEF_FILE=$(call FLOW_FINAL,$*)/$*.def > /dev/null && \
