@@ -25,7 +25,7 @@ help:
 	@echo "  make final-LEVEL          final database, DEF, GDS and netlist under build/LEVEL/final"
 	@echo "  make early-LEVEL          early sign-off of a placed level"
 	@echo "  make views-LEVEL          hand-off views under build/LEVEL/views: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC"
-	@echo "  make signoff              every level to GDS, the sign-off command on each, then make checks"
+	@echo "  make signoff              every level to GDS, the sign-off command on each (partitions first), then make checks"
 	@echo "  make signoff-LEVEL        the sign-off command on one level, into build/signoff/LEVEL"
 	@echo "  make power-sources        the top's supply feed points in its sign-off configuration"
 	@echo "  make layout-images        pictures of the final layouts under doc/images"
@@ -38,28 +38,45 @@ help:
 	@echo "Checks of every landing: make ci"
 
 # Whole sign-off: every level from the committed files to GDS and its
-# hand-off views, then the sign-off command on each level, one at a time,
-# each into its own folder build/signoff/LEVEL, and then the project's own
-# checks, which read those folders. Every level runs even if one fails.
+# hand-off views, then the sign-off command on each level, each into its own
+# folder build/signoff/LEVEL, and then the project's own checks, which read
+# those folders. The partitions are judged while the top is built, and the
+# top only after both, on the same GDS files, since its levels check compares
+# them with the partitions' reports. Every level runs even if one fails.
 SIGNOFF_COMMAND ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS_mie_top ?= 8
+SIGNOFF_PARALLEL ?= 3
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS := mie_slice mie_version mie_top
+SIGNOFF_STATUS := $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).status)
+SIGNOFF_SUMMARY = grep -E "^(PASS|FAIL|OPEN|ERROR|SKIP) |^ +fail|^SIGNOFF" build/signoff/$1.log; \
+  [ "$$(cat build/signoff/$1.status 2>/dev/null)" = 0 ] || { echo "signoff-$1: not signed off, see build/signoff/$1.log"; exit 1; }
 
 .PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
-signoff: $(addprefix views-,$(SIGNOFF_LEVELS))
+signoff:
 	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory signoff-$$level || status=1; done; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) SIGNOFF_WHOLE=1 $(SIGNOFF_STATUS) || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "== $$level"; ( $(call SIGNOFF_SUMMARY,$$level) ) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
-$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: views-%
-	@mkdir -p build/signoff
-	@$(SIGNOFF_COMMAND) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$* \
-	  > build/signoff/$*.log 2>&1; status=$$?; \
-	  grep -E "^(PASS|FAIL|OPEN|ERROR|SKIP) |^ +fail|^SIGNOFF" build/signoff/$*.log; \
-	  [ $$status -eq 0 ] || echo "signoff-$*: not signed off (exit $$status), see build/signoff/$*.log"; \
-	  exit $$status
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: build/signoff/%.status
+	@$(call SIGNOFF_SUMMARY,$*)
+
+# the exit status of a level's run; the target itself never fails
+$(SIGNOFF_STATUS): build/signoff/%.status: views-% FORCE
+	@mkdir -p build/signoff && rm -f $@
+	@echo "signoff: $* started $$(date -u +%H:%M:%S)"
+	@$(SIGNOFF_COMMAND) run signoff/$*.toml -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) $(SIGNOFF_ARGS) --out build/signoff/$* \
+	  > build/signoff/$*.log 2>&1; echo $$? > $@
+	@echo "signoff: $* ended $$(date -u +%H:%M:%S): $$(tail -1 build/signoff/$*.log)"
+
+ifdef SIGNOFF_WHOLE
+build/signoff/mie_top.status: build/signoff/mie_slice.status build/signoff/mie_version.status
+endif
 
 # The top's supply feed points for sign-off, from its bump pattern (see the
 # Floorplan document, Power grid) and the M9 straps of its final DEF

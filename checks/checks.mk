@@ -112,16 +112,17 @@ CHECKS_LATENCY_TARGETS_mie_slice ?= core_clk=400
 CHECKS_LATENCY_TARGETS_mie_version ?= core_clk=400
 CHECKS_LATENCY_TARGETS_mie_top ?= core_clk=550 reg_clk=550 xbar_clk=400
 
-# $1 level, $2 database, $3 work folder
+# $1 level, $2 database, $3 work folder, $4 extracted parasitics, which
+# serve both corners as in sign-off (one set of RC rules)
 checks_clocks = mkdir -p $3 && CHECKS_LEVEL=$1 CHECKS_DATABASE=$2 CHECKS_SDC=$(CHECKS_ROOT)/constraints/$1.func.sdc \
-  CHECKS_SLOW_LIBS="$(call checks_libs,$1,slow)" CHECKS_FAST_LIBS="$(call checks_libs,$1,fast)" \
+  CHECKS_SLOW_LIBS="$(call checks_libs,$1,slow)" CHECKS_FAST_LIBS="$(call checks_libs,$1,fast)" CHECKS_SPEF="$4 $4" \
   CHECKS_LATENCY_TARGETS="$(CHECKS_LATENCY_TARGETS_$1)" \
   $(call CHECKS_TCL_RUN,$(CHECKS_DIR)/clock_tree.tcl,$3/clock_tree.log); $(call checks_verdict,clocks-$1,$3/clock_tree.log)
 
 .PHONY: $(addprefix check-clocks-,$(CHECKS_LEVELS))
 $(addprefix check-clocks-,$(CHECKS_LEVELS)): check-clocks-%:
 	@rm -rf $(CHECKS_WORK)/clocks/$*
-	@$(call checks_clocks,$*,$(call CHECKS_TREE_ODB,$*),$(CHECKS_WORK)/clocks/$*)
+	@$(call checks_clocks,$*,$(call CHECKS_RESULTS,$*)/6_final.odb,$(CHECKS_WORK)/clocks/$*,$(call CHECKS_RESULTS,$*)/6_final.spef)
 
 # flat timing of the top with every partition copy, from the final netlists
 # and parasitics of each level's sign-off run
@@ -158,7 +159,7 @@ checks_expect_failure = if ( $3 ) > $(call CHECKS_CASE,$1)/check.log 2>&1; then 
     echo "case $1: the check failed, but not with '$2'"; exit 1; fi; \
   echo "case $1: the check rejected the bad input, as it must"
 
-CHECKS_TEST_CASES := scan_cut scan_short reset_x vt util channels clocks flat_timing gds_stamps
+CHECKS_TEST_CASES := scan_cut scan_short reset_x vt util channels clocks clock_parasitics flat_timing gds_stamps
 .PHONY: test-checks $(addprefix test-check-,$(CHECKS_TEST_CASES))
 test-checks: $(addprefix test-check-,$(CHECKS_TEST_CASES))
 
@@ -212,7 +213,18 @@ test-check-clocks:
 	@$(call checks_case_folder,clocks)
 	@sh $(CHECKS_CASES)/checks_clocks/make_case.sh $(call CHECKS_RESULTS,mie_slice)/3_place.odb $(call CHECKS_CASE,clocks)
 	@$(call checks_expect_failure,clocks,no clock tree, \
-	  $(call checks_clocks,mie_slice,$(call CHECKS_CASE,clocks)/placed.odb,$(call CHECKS_CASE,clocks)/run))
+	  $(call checks_clocks,mie_slice,$(call CHECKS_CASE,clocks)/placed.odb,$(call CHECKS_CASE,clocks)/run, \
+	    $(call CHECKS_RESULTS,mie_slice)/6_final.spef))
+
+# The same tree with its wires' capacitance twenty times too large must
+# break the slice's cap.
+test-check-clock_parasitics:
+	@$(call checks_case_folder,clock_parasitics)
+	@$(checks_python) $(CHECKS_CASES)/checks_clock_parasitics/make_case.py \
+	  --spef $(call CHECKS_RESULTS,mie_slice)/6_final.spef --output $(call CHECKS_CASE,clock_parasitics)/heavy.spef
+	@$(call checks_expect_failure,clock_parasitics,core_clk at slow: .* target 400 ps, \
+	  $(call checks_clocks,mie_slice,$(call CHECKS_RESULTS,mie_slice)/6_final.odb,$(call CHECKS_CASE,clock_parasitics)/run, \
+	    $(call CHECKS_CASE,clock_parasitics)/heavy.spef))
 
 test-check-flat_timing:
 	@$(call checks_case_folder,flat_timing)

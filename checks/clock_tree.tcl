@@ -6,12 +6,12 @@ proc fail {text} {
 }
 
 set level [expr {[info exists ::env(CHECKS_LEVEL)] ? $::env(CHECKS_LEVEL) : "level"}]
-foreach name {CHECKS_DATABASE CHECKS_SDC CHECKS_SLOW_LIBS CHECKS_FAST_LIBS} {
+foreach name {CHECKS_DATABASE CHECKS_SDC CHECKS_SLOW_LIBS CHECKS_FAST_LIBS CHECKS_SPEF} {
   if {![info exists ::env($name)] || $::env($name) == ""} {
     fail "$name is not set"
   }
 }
-foreach path [concat $::env(CHECKS_DATABASE) $::env(CHECKS_SDC) $::env(CHECKS_SLOW_LIBS) $::env(CHECKS_FAST_LIBS)] {
+foreach path [concat $::env(CHECKS_DATABASE) $::env(CHECKS_SDC) $::env(CHECKS_SLOW_LIBS) $::env(CHECKS_FAST_LIBS) $::env(CHECKS_SPEF)] {
   if {![file exists $path]} {
     fail "no file $path"
   }
@@ -44,13 +44,16 @@ if {$tree_buffers == 0} {
 set ::clock_tree_built 1
 read_sdc $::env(CHECKS_SDC)
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CHECKS_SPEF)] && $::env(CHECKS_SPEF) != ""} {
-  foreach corner {slow fast} path $::env(CHECKS_SPEF) {
-    read_spef -corner $corner $path
+
+# Extracted parasitics, one file per corner as sign-off reads them. Insertion
+# delay is the tree's own, so the SDC's 5% derates are taken off again.
+foreach corner {slow fast} path $::env(CHECKS_SPEF) {
+  if {$path == ""} {
+    fail "no parasitics for the $corner corner"
   }
-} else {
-  estimate_parasitics -placement
+  read_spef -corner $corner $path
 }
+unset_timing_derate
 
 # Targets come per clock as NAME=PS; a clock without one fails.
 set targets [dict create]
@@ -76,7 +79,22 @@ foreach clock [all_clocks] {
       incr failures
       continue
     }
-    set figures [format "insertion delay %.1f to %.1f ps" $shortest $longest]
+    # worst launch and capture pair, clock gates included, without the
+    # uncertainty that the report adds
+    sta::redirect_string_begin
+    report_clock_skew -setup -corner $corner -clock $clock_name
+    set text [sta::redirect_string_end]
+    if {![regexp -line {^\s*([-0-9.]+)\s+source latency} $text -> source]
+        || ![regexp -line {^\s*([-0-9.]+)\s+target latency} $text -> target]} {
+      puts $text
+      puts "FAIL: $level: $clock_name at $corner: no skew in the report"
+      incr failures
+      continue
+    }
+    set crpr 0.0
+    regexp -line {^\s*([-0-9.]+)\s+CRPR} $text -> crpr
+    set skew [expr {$source + $target + $crpr}]
+    set figures [format "insertion delay %.1f to %.1f ps, skew %.1f ps" $shortest $longest $skew]
     if {![dict exists $targets $clock_name]} {
       puts "FAIL: $level: $clock_name at $corner: $figures, and no target is stated"
       incr failures
