@@ -2,6 +2,10 @@
 #   make synth-mie_slice       build/mie_slice/synth/mie_slice.v and synth.log
 #   make eqcheck-mie_slice     proves that netlist equal to the RTL
 # A stage is redone when the content of its inputs changes, not their dates.
+# Another include can add a level with $(eval $(call synth_level,NAME)) after
+# setting its sources and constraints, SYNTH_TOP_NAME (the module),
+# SYNTH_DIR_NAME (the output folder) and SYNTH_DEPENDS_NAME (targets that make
+# its sources).
 
 GATESYN ?= gatesyn
 SYNTH_THREADS ?= 4
@@ -39,38 +43,42 @@ SYNTH_PARAMS_mie_top ?=
 synth: $(addprefix synth-,$(SYNTH_LEVELS))
 
 define synth_level
-synth_dir_$(1) = build/$(1)/synth
+SYNTH_TOP_$(1) ?= $(1)
+SYNTH_DIR_$(1) ?= build/$(1)/synth
+synth_dir_$(1) = $$(SYNTH_DIR_$(1))
+synth_netlist_$(1) = $$(SYNTH_DIR_$(1))/$$(SYNTH_TOP_$(1)).v
 synth_inputs_$(1) = $$(SYNTH_RTL_$(1)) $$(SYNTH_SDC_$(1)) tools/synth.tcl tools/synth.mk
 
 # content stamp: rewritten only when a source, setting or tool version changes
-build/$(1)/synth/inputs.sha256: synth-force
+$$(synth_dir_$(1))/inputs.sha256: synth-force $$(SYNTH_DEPENDS_$(1))
 	@mkdir -p $$(@D)
 	@{ sha256sum $$(synth_inputs_$(1)) $$(SYNTH_CELL_LIBS) $$(SYNTH_SRAM_LIBS_$(1)); \
 	   echo "$$(SYNTH_VT) | $$(SYNTH_PARAMS_$(1)) | $$(SYNTH_DONT_USE)"; \
 	   $(GATESYN) --version; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
+$$(synth_netlist_$(1)): $$(synth_dir_$(1))/inputs.sha256
 	rm -rf $$(synth_dir_$(1))/stages
 	SYNTH_THREADS=$$(SYNTH_THREADS) \
 	SYNTH_LIBS="$$(SYNTH_CELL_LIBS) $$(SYNTH_SRAM_LIBS_$(1))" \
 	SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
 	SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$(1))" \
 	SYNTH_RTL="$$(SYNTH_RTL_$(1))" \
-	$(GATESYN) tools/synth.tcl $(1) $$(synth_dir_$(1)) $$(SYNTH_PARAMS_$(1)) > $$(synth_dir_$(1))/synth.log 2>&1 \
+	$(GATESYN) tools/synth.tcl $$(SYNTH_TOP_$(1)) $$(synth_dir_$(1)) $$(SYNTH_PARAMS_$(1)) > $$(synth_dir_$(1))/synth.log 2>&1 \
 		|| { tail -20 $$(synth_dir_$(1))/synth.log; exit 1; }
 	@grep 'FLOW-040' $$(synth_dir_$(1))/synth.log || true
 	@cat $$(synth_dir_$(1))/vt_share.txt
 
-synth-$(1): build/$(1)/synth/$(1).v
+.PHONY: synth-$(1) eqcheck-$(1)
+synth-$(1): $$(synth_netlist_$(1))
 
-eqcheck-$(1): build/$(1)/synth/$(1).v
+eqcheck-$(1): $$(synth_netlist_$(1))
 	SYNTH_THREADS=$$(SYNTH_THREADS) \
 	SYNTH_LIBS="$$(SYNTH_CELL_LIBS) $$(SYNTH_SRAM_LIBS_$(1))" \
 	SYNTH_BLACKBOXES="$$(SYNTH_BLACKBOXES_$(1))" \
 	SYNTH_RTL="$$(SYNTH_RTL_$(1))" \
 	SYNTH_PARAMS="$$(SYNTH_PARAMS_$(1))" \
-	sh tools/eqcheck/run.sh $(1)
+	sh tools/eqcheck/run.sh $$(SYNTH_TOP_$(1)) $$(synth_dir_$(1))
 endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))

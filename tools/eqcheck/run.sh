@@ -1,16 +1,15 @@
 #!/bin/sh
 # Proves the synthesized netlist of a level equal to its RTL
-# sh tools/eqcheck/run.sh LEVEL
+# sh tools/eqcheck/run.sh LEVEL [SYNTH_DIR]
 # Run from the project root by tools/synth.mk, which sets SYNTH_LIBS, SYNTH_RTL,
 # SYNTH_BLACKBOXES, SYNTH_PARAMS and SYNTH_THREADS.
 
 set -eu
 level=$1
-shift
 
 # The checker refuses paths through a link and inputs in its own folder, so it
 # runs in the real build folder with its inputs one folder below.
-synth_dir=$(realpath build/$level/synth)
+synth_dir=$(realpath "${2:-build/$level/synth}")
 work=$synth_dir/eqcheck
 rm -rf "$work"
 mkdir -p "$work/in"
