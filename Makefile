@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := help
 
 -include tools/synth.mk
+-include eco/eco.mk
 -include tools/flow.mk
 -include murphi/model.mk
 -include tb/bench.mk

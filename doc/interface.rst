@@ -225,6 +225,24 @@ A write returns this tag with the version in effect for its region. A read
 passes when this tag, computed with the version in effect for its region,
 equals ``mc_req_tag``.
 
+Read check of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is delivered in two revisions, the base revision and the ECO
+revision, with the same ports, registers, resets and timing. The ECO revision
+differs in one rule: a read also passes (status 0) when the version in effect
+for its region is zero and both ``mc_req_data`` and ``mc_req_tag`` are all
+zeros, whatever its MAC. So memory that software has scrubbed to zeros, data
+and tags alike, can be read after arming without a tagging pass.
+``CNT_PASSES`` counts such a read as passed.
+
+Every other response is the same in both revisions. A write still returns its
+MAC in ``mc_rsp_tag``, also for zero data at version zero. A read with any bit
+of ``mc_req_data`` or ``mc_req_tag`` set, or whose region's version is not
+zero, passes only when the MAC equals ``mc_req_tag``. After an integrity error
+a read gets FAIL or REFUSED as described under Table layout, and an engine
+that is not armed refuses it.
+
 Versions and ordering
 ~~~~~~~~~~~~~~~~~~~~~
 

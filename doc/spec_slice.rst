@@ -180,6 +180,9 @@ at least as many free rows as the top has credits.
    * - Data written
      - 1
      - SRAM write of the row's data
+   * - Zero sector, zero version (ECO revision)
+     - 1, 1
+     - Deal, and hit answer or fill answer
 
 .. list-table:: Row states
    :header-rows: 1
@@ -232,8 +235,9 @@ Finish and results
 ------------------
 
 One cycle before round 24, while the sector moves into the tail, the stored
-tag, ID and read flag of its row are registered. The finish then compares x0
-of the tail with the stored tag and forms the result.
+tag, ID and read flag of its row are registered (in the ECO revision also the
+row's scrub bit). The finish then compares x0 of the tail with the stored tag
+and forms the result.
 
 .. list-table:: Results
    :header-rows: 1
@@ -255,6 +259,9 @@ of the tail with the stored tag and forms the result.
      - 0
    * - ``cfg_integrity`` is 1
      - 1
+     - 0
+   * - Read at version zero, data and stored tag all zero (ECO revision)
+     - 0
      - 0
 
 The result goes straight into the result register when that register is free
@@ -311,15 +318,60 @@ At 6 units the slice has about 6,500 flip-flops:
    * - Finish (stored tag register, result register, credit)
      - 150
 
-Read check for scrubbed memory
-------------------------------
+ECO revision
+------------
 
-A later functional change lets a read check also pass when the region's
-version is zero and both the sector data and its stored tag are all zeros. It
-touches only the table and the finish. Each row gets two flags, version zero
-(from ``ver_version`` in the answer register, loaded with the version field)
-and data zero (from the deal register, loaded with the deal fields). Both
-travel to the finish with the stored tag through the existing row select, and
-the finish adds one term: a read passes when the tags are equal, or when both
-flags are set and the stored tag is zero. Nothing changes in the ring or at the
-SRAM output, so the critical path is not touched.
+In the ECO revision a read also passes when its region's version is zero and
+both the sector data and its stored tag are all zeros. The slice knows all
+three facts before the sector reaches the tail, so we keep them as flags in
+the table and leave the ring, the SRAM and the head path alone. The rule joins
+the compare as one more term:
+
+``finish_fail = cfg_integrity | (expected_read & (tail_tag != expected_tag) & ~expected_scrub)``
+
+.. list-table:: Signals of the ECO revision
+   :header-rows: 1
+
+   * - Signal
+     - Module
+     - Value
+   * - ``deal_zero``
+     - ``mie_slice_table``
+     - 1 when ``deal_data`` and ``deal_tag`` of the deal register are all zero
+       (one detect for all rows, ``deal_data`` is a new table input)
+   * - ``ver_zero``
+     - ``mie_slice_table``
+     - 1 when ``ver_version`` of the answer register is zero (one detect for all rows)
+   * - ``row[i].zero_sector``
+     - ``mie_slice_table``
+     - ``deal_zero``, loaded on the row's deal clock with ticket, read flag, ID
+       and address
+   * - ``row[i].zero_version``
+     - ``mie_slice_table``
+     - ``ver_zero``, loaded on the row's version clock with the version
+   * - ``prefetch_scrub``
+     - table to finish
+     - ``zero_sector & zero_version`` of the row named by ``prefetch_slot``,
+       selected like ``prefetch_tag``
+   * - ``expected_scrub``
+     - ``mie_slice_finish``
+     - ``prefetch_scrub``, loaded with ``expected_tag``
+
+The zero-sector flag is on the deal clock, not on the tag's clock, because the
+tag field is loaded again at the finish when a result waits in its row. The
+deal clock loads only at the deal, so the flag needs no select. The version
+field is loaded only by the hit or fill answer that resumes the row, and not
+again until the row is freed. The head takes the sector's version from that
+field, or for an uncontended hit from ``ver_version`` in the cycle that loads
+the field, so ``zero_version`` describes exactly the version in the sector's
+MAC. A result
+that waits in its row keeps the status decided at the finish as its state
+(``PASS`` or ``FAIL``), so a scrubbed read that waits also leaves with status
+0, and ``cfg_integrity`` still forces status 1 on every result, waiting or not.
+
+The revision adds 25 flip-flops (two per row and ``expected_scrub``), all on
+existing gated clocks: each row's deal and version clocks and the clock of the
+registered stored tag. It adds no clock gate and changes no port of the slice.
+The zero detects hang off the deal and answer registers, and the extra select
+bit is short beside the 64-bit tag compare, so no path near the clock period
+changes.

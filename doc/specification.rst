@@ -255,3 +255,38 @@ report, a review or a failing test, and is listed here with that reason. The
 testbench, constraints and layout scripts may still change.
 
 No RTL change has been made since.
+
+ECO revision
+------------
+
+The ECO revision adds one rule to the read check, so that memory which the
+controller scrubbed to zeros at boot can be read before any tag has been
+written for it. A read also passes when its region's version is zero and both
+the sector data (all 256 bits) and the stored tag that comes with the read are
+all zeros. Both revisions are delivered. The base revision's RTL stays frozen
+as above, and the ECO revision is that RTL with the patch in ``eco/``, which
+``make eco-rtl`` applies to a copy under ``build/eco/rtl``.
+
+Only those reads change their result, from FAIL to OK. A write still gets its
+computed MAC as its tag. A read at any other version, or with any bit of the
+data or the stored tag set, is checked against the MAC as before. The
+integrity error still fails every read and write that leaves a slice after it
+is set, and the armed flag, the refusals and the RANGE results are untouched.
+No port of any level changes, nor any register, clock or timing at the pins.
+
+The change lies in each slice's sector table and finish logic. Every table row
+gets two one-bit flags. The first is set when the deal register holds an
+all-zero sector and an all-zero tag, and is loaded with the row's other deal
+fields. The second is set when the version that the row receives from its hit
+or fill answer is zero, and is loaded with the row's version field. That field
+holds exactly the version that the MAC of the sector uses. One zero detect on
+the deal register and one on the answer register serve all 12 rows. When the
+sector enters the tail, the AND of its row's two flags is selected with the
+stored tag and registered beside it, and the compare then takes no tag
+mismatch of that read as a fail (see Slice, ECO revision). The new flip-flops sit on clock gates that the slice already has, so
+the revision can be made as a physical ECO on the routed slice.
+
+In a region that is still at version zero, an all-zero sector with an all-zero
+tag is accepted whatever was written there, so the engine no longer detects a
+replacement of such a sector's data and tag by zeros until its region has been
+advanced once.

@@ -216,9 +216,13 @@ class Engine:
     Every request sees exactly the advances accepted before it. Caching is
     invisible here: a spill and a later fill of a region through the table
     must return the version that this model holds.
+
+    With eco=True it models the ECO revision, whose read check also passes a
+    read at version zero with data and stored tag all zero.
     """
 
-    def __init__(self):
+    def __init__(self, eco=False):
+        self.eco = eco
         self.core_reset()
         self.key_registers = 0
         self.key_loaded = False
@@ -252,10 +256,12 @@ class Engine:
         if op == OP_ADVANCE:
             self.versions[region] = (self.version(region) + 1) & MASK64
             return OK, 0
-        mac = sector_mac(self.captured_key, address, self.version(region), data)
+        version = self.version(region)
+        mac = sector_mac(self.captured_key, address, version, data)
         if op == OP_WRITE:
             return OK, mac
-        return (OK if mac == tag else FAIL), 0
+        scrubbed = self.eco and version == 0 and data == 0 and tag == 0
+        return (OK if mac == tag or scrubbed else FAIL), 0
 
 
 def self_test():
@@ -318,6 +324,26 @@ def self_test():
     assert engine.request(OP_READ, 0x1020, data=123, tag=tag0)[0] == FAIL
     assert engine.request(OP_READ, 0x1_0000_1020)[0] == RANGE
     assert engine.request(OP_RESERVED, 0x1020)[0] == RANGE
+
+    # scrubbed memory: passes in the ECO revision only, and only all zero at version zero
+    address = 0x2040
+    assert sector_mac(key, address, 0, 0) != 0
+    for eco in (False, True):
+        engine = Engine(eco=eco)
+        engine.write_key(key)
+        engine.arm()
+        assert engine.request(OP_READ, address)[0] == (OK if eco else FAIL)
+        for bit in (0, 131, 255):
+            assert engine.request(OP_READ, address, data=1 << bit)[0] == FAIL
+        for bit in (0, 63):
+            assert engine.request(OP_READ, address, tag=1 << bit)[0] == FAIL
+        status, tag = engine.request(OP_WRITE, address)
+        assert status == OK and tag == sector_mac(key, address, 0, 0)
+        assert engine.request(OP_READ, address, tag=tag)[0] == OK
+        assert engine.request(OP_ADVANCE, address)[0] == OK
+        assert engine.request(OP_READ, address)[0] == FAIL
+        engine.integrity = True
+        assert engine.request(OP_READ, address + 0x1000)[0] == REFUSED
     print("mie_model self-test passed")
 
 
