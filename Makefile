@@ -30,6 +30,7 @@ help:
 	@echo "  make signoff-LEVEL        the sign-off command on one level, into build/signoff/LEVEL"
 	@echo "  make power-sources        the top's supply feed points in its sign-off configuration"
 	@echo "  make layout-images        pictures of the final layouts under doc/images"
+	@echo "  make census               cells of each final layout by origin, and the top's repair cells by bus"
 	@echo "  make test-place-faults    the placement checks on an unconnected supply, a bad macro and a miswired scan enable"
 	@echo "Synthesis and equivalence: make synth-LEVEL, make eqcheck-LEVEL"
 	@echo "Testbench: make bench (Verilator and four-state), make model-test, make vectors"
@@ -85,6 +86,19 @@ endif
 power-sources: final-mie_top
 	python3 scripts/power_sources.py --def build/mie_top/final/mie_top.def --pitch 43.2 --pad 16 --step 4 \
 	  --rail VDD=21.6 --rail VSS=43.2 --config signoff/mie_top.toml
+
+# Cells of each final layout by origin: synthesis, repair, clock tree and
+# physical-only cells; at the top also the repair cells of each bus
+CENSUS_PARTITIONS = $(addprefix --partition ,u_slice0 u_slice1 u_slice2 u_slice3 u_version)
+
+.PHONY: census
+census: $(addprefix final-,$(SIGNOFF_LEVELS))
+	@mkdir -p build/census
+	@for level in $(SIGNOFF_LEVELS); do \
+	  echo "== $$level"; \
+	  python3 scripts/cell_census.py --def build/$$level/final/$$level.def --netlist build/$$level/synth/$$level.v \
+	    $$( [ $$level = mie_top ] && echo "$(CENSUS_PARTITIONS)" ) --json build/census/$$level.json || exit 1; \
+	done
 
 # Pictures of the final layouts for the documents, cells coloured by unit
 LAYOUT_VIEW_LEFS = $(foreach part,mie_slice mie_version,--lef build/$(part)/views/$(part).lef)

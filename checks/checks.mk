@@ -110,7 +110,7 @@ check-channels:
 # plan).
 CHECKS_LATENCY_TARGETS_mie_slice ?= core_clk=400
 CHECKS_LATENCY_TARGETS_mie_version ?= core_clk=400
-CHECKS_LATENCY_TARGETS_mie_top ?= core_clk=550 reg_clk=550 xbar_clk=400
+CHECKS_LATENCY_TARGETS_mie_top ?= core_clk=550 reg_clk=690 xbar_clk=400
 
 # $1 level, $2 database, $3 work folder, $4 extracted parasitics, which
 # serve both corners as in sign-off (one set of RC rules)

@@ -454,10 +454,39 @@ registers to the partitions' registers behind their pins. A top register
 therefore sits at the partition's insertion delay plus the top's trunk to
 the partition pins. The trunk from the east port to the far slices is about
 220 um and four levels, about 150 ps, so ``core_clk`` at the top is capped at
-400 + 150 = 550 ps. ``reg_clk`` must meet ``core_clk``'s registers and has
-the same cap. ``xbar_clk`` drives only the 578 crossbar flops in channels 1
-and 2, 160 um apart. The builder balances both channels in one tree of six
-levels, and we cap it at the partitions' 400 ps.
+400 + 150 = 550 ps. ``xbar_clk`` drives only the 578 crossbar flops in
+channels 1 and 2, 160 um apart. The builder balances both channels in one
+tree of six levels, and we cap it at the partitions' 400 ps.
+
+``reg_clk`` has a cap of its own, from the paths that it times. It is
+``core_clk`` divided by two, so every edge of it falls on a ``core_clk``
+edge, and data crosses between the two domains in one core period either
+way. Both insertion delays count from the ``core_clk`` port, ``L_r`` at a
+register clock pin and ``L_c`` at a core register.
+
+* Register to core, setup at SS. The launch takes the late derate and the
+  capture the early one: ``1.05 L_r + d <= 1000 + 0.95 L_c - 30 - t_setup``.
+  These transfers are the AXI4-Lite decode into the control and intake
+  registers, and the longest runs from the register strip to the spine:
+  ``d`` = 689 ps from ``u_regs.write_address`` to ``u_intake.request_ready``,
+  whose clock arrives at ``L_c`` = 501 ps, with ``t_setup`` = 24 ps (run
+  ``top-route-4``, extracted wires). So ``L_r <= 698`` ps.
+* Core to register, setup at SS. A later ``reg_clk`` only adds time.
+* Core to register, hold at FF. A ``reg_clk`` that arrives after the
+  launching core register by more than the shortest transfer less hold
+  time and 8 ps of uncertainty (about 40 ps) costs hold buffers, not a
+  failure. The counters' read-back into ``axi_rdata`` carries them.
+* Register to core, hold at FF. A later ``reg_clk`` only adds margin.
+* ``reg_clk_out`` and the AXI4-Lite budget. The forwarded clock is a branch
+  of ``reg_clk``'s own tree, and the port budgets count from that pin, so
+  they see the tree's spread between the pin and the registers, not its
+  insertion delay.
+
+We therefore cap ``reg_clk`` at 690 ps at the slow corner, a little under
+the 698 ps that the register-to-core transfer allows. The cap of 550 ps
+that an earlier plan gave ``reg_clk`` was ``core_clk``'s and covered no path
+of its own. The check measures nominal insertion delay, without the 5%
+derates, on the extracted parasitics of the final layout.
 
 .. list-table:: Insertion delay caps at the slow corner (``CHECKS_LATENCY_TARGETS_*``)
    :header-rows: 1
@@ -472,8 +501,11 @@ levels, and we cap it at the partitions' 400 ps.
      - ``core_clk``
      - 400
    * - ``mie_top``
-     - ``core_clk``, ``reg_clk``
+     - ``core_clk``
      - 550
+   * - ``mie_top``
+     - ``reg_clk``
+     - 690
    * - ``mie_top``
      - ``xbar_clk``
      - 400

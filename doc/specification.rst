@@ -97,6 +97,87 @@ Units and sizes
 The version partition holds two tag SRAMs and four version SRAMs
 (``fakeram_256x128``), so the block has ten SRAMs.
 
+The planned cells are estimates of each unit's synthesized netlist. Each
+level's sign-off limits set its ``cells`` figure at twice the level's own
+estimate, because synthesis settings alone move the count by half, and the
+size check holds the synthesized netlist under that ceiling.
+
+Measured size
+~~~~~~~~~~~~~
+
+The block measures about 164,000 placed cells, counted as sign-off counts
+them (every placed cell but taps, end caps and fillers). This is the planned
+size from here on. The estimate of about 117,000 that the plan started from
+left out repair buffers, the clock trees and the port buffers, which add
+40,000 cells, most of them at the top. The table gives the counts of the
+final layouts of the base revision (``make census``, run
+``base-signoff-1``). Setup repair includes the buffers for slew and load,
+and port buffers are counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - ``mie_slice`` (one copy)
+     - ``mie_version``
+     - ``mie_top``
+     - Block
+   * - Synthesized
+     - 22,602
+     - 22,996
+     - 9,770
+     - 123,174
+   * - Placed logic
+     - 22,533
+     - 21,935
+     - 9,385
+     - 121,452
+   * - Setup repair
+     - 609
+     - 2,363
+     - 18,800
+     - 23,599
+   * - Port buffers
+     - 662
+     - 691
+     - 1,215
+     - 4,554
+   * - Hold repair
+     - 1,193
+     - 1,050
+     - 6,561
+     - 12,383
+   * - Clock tree
+     - 339
+     - 227
+     - 178
+     - 1,761
+   * - Placed, as sign-off counts
+     - 25,370
+     - 26,266
+     - 36,139
+     - 163,885
+   * - Taps and end caps
+     - 1,471
+     - 2,900
+     - 8,072
+     - 16,856
+   * - Spare cells
+     - 34
+     - 0
+     - 0
+     - 136
+   * - Fillers
+     - 32,297
+     - 53,456
+     - 101,080
+     - 283,724
+
+Placed logic is the synthesized netlist after the flow's resizing and
+buffer removal. Port buffers include each level's scan output buffer. The
+spare cells are counted among the placed cells, as sign-off counts them.
+The causes of the top's added cells are recorded in ``runs/top-added-cells.rst``.
+
 Ring size and rate
 ~~~~~~~~~~~~~~~~~~
 
@@ -109,9 +190,11 @@ slices complete N/6, capped at one by the controller port. So N = 6 gives one
 sector per cycle (32 GB/s) and N = 4 two sectors every three cycles. The
 sustained-rate goal of 990 sectors per 1,000 cycles needs N = 6 or 8.
 
-N is chosen from the first synthesis so that the placed total of four slices,
-the version partition and the top is nearest 117,000 cells. The counts and the
-choice are recorded in the run records.
+N was chosen from the first synthesis so that the placed total of four
+slices, the version partition and the top came nearest 117,000 cells, among
+the values that meet the rate goal. N = 4 would have come nearer but
+completes 667 sectors per 1,000 cycles, so N = 6. The counts and the choice
+are recorded in the run records, and the measured size in Measured size.
 
 Hit latency
 ~~~~~~~~~~~
