@@ -70,7 +70,8 @@
       "+test=reg_reset",
       "+test=xbar_reset +verilator+rand+reset+2",
       "+test=reset_sweep",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=scrubbed"
     ],
     "timescale": "1ns/1ps",
     "seconds": 12

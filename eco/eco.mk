@@ -2,6 +2,7 @@
 #   make eco-rtl                 build/eco/rtl, a patched copy of rtl/
 #   make synth-eco-mie_slice     build/eco/mie_slice/synth/mie_slice.v
 #   make eqcheck-eco-mie_slice   proves that netlist equal to the patched RTL
+#   make eco-bench               the ECO testbench (eco/bench.patch) on the patched RTL
 # Include after tools/synth.mk, whose level template this file uses.
 
 ECO_RTL_DIR = build/eco/rtl
@@ -38,3 +39,19 @@ ifndef synth_level
 $(error eco/eco.mk needs tools/synth.mk, included before it)
 endif
 $(eval $(call synth_level,eco-mie_slice))
+
+# ECO testbench: eco/bench.patch on a copy of tb/, run on the patched RTL in
+# both simulators like make bench
+ECO_TB_DIR = build/eco/tb
+
+.PHONY: eco-bench
+eco-bench: build/eco/rtl.applied build/eco/tb.applied
+	tb/run.sh --rtl $(ECO_RTL_DIR) --bench $(ECO_TB_DIR) --build build/eco/bench all
+
+build/eco/tb.applied: eco/bench.patch $(sort $(shell find tb -type f))
+	rm -rf $(ECO_TB_DIR) $@
+	mkdir -p $(@D)
+	cp -r tb $(ECO_TB_DIR)
+	patch -d build/eco -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < eco/bench.patch \
+		|| { rm -rf $(ECO_TB_DIR); exit 1; }
+	touch $@

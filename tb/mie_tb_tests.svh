@@ -952,6 +952,44 @@ task automatic test_random();
     check_counters("end of random");
 endtask
 
+// A read of a scrubbed sector at version 0: all-zero data with a zero stored tag
+task automatic test_scrubbed();
+    logic [127:0] key;
+
+    key = random_key();
+    arm(key, {8'h00, 32'h0C00_0000});
+    test_scrubbed_read(key);
+    check_counters("end of scrubbed");
+endtask
+
+// The MAC of a zero sector is not zero, so the read fails like any wrong tag,
+// on the fill of a cold region and again on a hit once the region is cached.
+task automatic test_scrubbed_read(input logic [127:0] key);
+    int           start;
+    int unsigned  region;
+    logic [39:0]  address;
+    logic [1:0]   expected;
+    int           misses_before, misses_after;
+
+    start = total_errors();
+    expected = ST_FAIL;
+    region = 20'h05C0B;
+    if (version_of(region) != 0) fail("scrubbed_read: region already advanced");
+    for (int pass = 0; pass < 2; pass++) begin
+        address = sector_address(region, 17 + pass);
+        if (sector_mac(key, address, 64'd0, 256'd0) == 64'd0) fail("scrubbed_read: zero MAC for a zero sector");
+        read_counter(REG_CNT_MISSES, misses_before);
+        u_mc.send_read_tag(address, 256'd0, 64'd0);
+        drain("scrubbed read");
+        read_counter(REG_CNT_MISSES, misses_after);
+        if (misses_after - misses_before != 1 - pass)
+            fail($sformatf("scrubbed_read: %0d misses on the %s read, expected %0d", misses_after - misses_before,
+                           pass == 0 ? "first" : "second", 1 - pass));
+        expect_status_of(address, expected, pass == 0 ? "scrubbed read on a fill" : "scrubbed read on a hit");
+    end
+    report_case('{"scrubbed_read"}, "scrubbed_read", start);
+endtask
+
 // R9: the table covers 4 GiB, an address above it touches nothing
 task automatic test_out_of_range(input logic [127:0] key);
     int           start;
