@@ -34,7 +34,7 @@ FLOW_IMPORT_INPUTS   = $(call FLOW_NETLIST,$1) $(sort $(wildcard $(FLOW_SDC_DIR)
                        $(call FLOW_ABSTRACTS,$1)
 FLOW_FLOOR_INPUTS    = $(call FLOW_STAMPS,$1)/import $(FLOW_ROOT)/flow/$1/config.mk $(FLOW_ROOT)/flow/$1/plan.tcl \
                        $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_swap.tcl macros.tcl pdn.tcl)
-FLOW_PLACE_INPUTS    = $(call FLOW_STAMPS,$1)/floorplan $(addprefix $(FLOW_ROOT)/flow/scripts/,pins.tcl scan_stitch.tcl spares.tcl write_def.tcl dont_use.tcl port_buffers.tcl) $(FLOW_ROOT)/tools/net_layers.tcl
+FLOW_PLACE_INPUTS    = $(call FLOW_STAMPS,$1)/floorplan $(addprefix $(FLOW_ROOT)/flow/scripts/,pins.tcl scan_stitch.tcl spares.tcl write_def.tcl dont_use.tcl port_buffers.tcl) $(FLOW_ROOT)/tools/net_layers.tcl $(FLOW_ROOT)/tools/place_pre.tcl
 FLOW_CHECK_INPUTS    = $(call FLOW_STAMPS,$1)/place $(FLOW_ROOT)/flow/scripts/check_place.tcl \
                        $(FLOW_ROOT)/scripts/check_floorplan.py
 
@@ -104,7 +104,7 @@ $(FLOW_BUILD_ROOT)/%/stamps/check: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
 
 # Clock tree from the placement, then its skew, latency and slack.
 $(FLOW_BUILD_ROOT)/%/stamps/cts: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
-	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/place $(addprefix $(FLOW_ROOT)/flow/scripts/,cts_pre.tcl cts_post.tcl scan_leaf_order.tcl clock_sources.tcl report_cts.tcl) \
+	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/place $(addprefix $(FLOW_ROOT)/flow/scripts/,cts_pre.tcl cts_post.tcl scan_leaf_order.tcl clock_sources.tcl report_cts.tcl) $(FLOW_ROOT)/tools/case_ports.tcl \
 	    $(FLOW_ROOT)/flow/$*/config.mk $(FLOW_ROOT)/flow/$*/plan.tcl, \
 	  $(call FLOW_ORFS,$*) do-4_1_cts do-4_cts && \
 	  $(call FLOW_WRITE_DEF,$*,4_cts) && \
