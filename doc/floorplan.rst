@@ -642,6 +642,17 @@ routing (``make route-LEVEL``, with antenna repair) should start only when
 that report shows no overflow to speak of and setup nearly met.
 ``make final-LEVEL`` fills, writes the final database, netlist and DEF and
 streams the GDS, to ``build/LEVEL/final/``, where the sign-off
-configuration looks for them. The SRAMs' hold-room blockages are removed
+configuration looks for them.
+
+At the top, repair keeps 15% of each slew limit in hand (``SLEW_MARGIN``),
+because sign-off once read 347 ps on a net that the flow had at 320 ps. The
+router's own noise cures are turned off there (``tools/place_pre.tcl``).
+They sharpen every net that enters a partition or runs over one, against
+crosstalk that no limit of the sign-off asks for, and at the top they had
+added about 13,000 buffers (``runs/top-added-cells.rst``). Without them
+nothing sharpened the scan enable's tree, which repair leaves alone while
+the functional SDC holds ``scan_en`` constant, so the clock tree stage
+repairs the nets of such ports for slew (``tools/case_ports.tcl``, asked
+for by the plan's ``repair_case_ports``). The SRAMs' hold-room blockages are removed
 before the final database, because a fresh session reads every filler in
 them as out of its row.

@@ -101,6 +101,11 @@ namespace eval ::mie {
     {M6-M7 {u_slice*/res_*}}
   }
 
+  # With the noise cures off (tools/place_pre.tcl), nothing else sharpens the
+  # scan enable's tree, whose SE pins then broke the 320 ps slew limit at
+  # sign-off (run top-noise-1), so the clock tree stage repairs it.
+  variable repair_case_ports 1
+
   # Registers that make a generated clock: pattern, the generated clock, and
   # the clock whose registers it must meet. The tree builder clocks the
   # divider like any register, at the leaves, and reg_clk's own tree comes

@@ -144,6 +144,14 @@ if {[info exists ::mie::clock_sources]} {
   estimate_parasitics -placement
 }
 
+# The scan enable reaches every scan flop and every partition. Repair leaves
+# it alone while the SDC holds it constant, so where the plan asks, its tree
+# is repaired for slew here (tools/case_ports.tcl).
+if {[info exists ::mie::repair_case_ports] && $::mie::repair_case_ports} {
+  source [file join [file dirname [info script]] .. .. tools case_ports.tcl]
+  estimate_parasitics -placement
+}
+
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
