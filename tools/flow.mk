@@ -163,6 +163,20 @@ $(FLOW_BUILD_ROOT)/%/stamps/views: $(FLOW_BUILD_ROOT)/%/stamps/abstract FORCE
 	  cp $(call FLOW_RESULTS,$*)/6_final.sdc $(call FLOW_VIEWS,$*)/$*.sdc && \
 	  ls -l $(call FLOW_VIEWS,$*))
 
+# Stand-alone SDC of each mode for the hand-off, read on the final database
+# with its tree and parasitics, and written out again as plain commands
+FLOW_MODES = func shift
+FLOW_MODE_SDC = $(call FLOW_BUILD,$1)/mode_sdc
+
+$(FLOW_BUILD_ROOT)/%/stamps/mode_sdc: $(FLOW_BUILD_ROOT)/%/stamps/final FORCE
+	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/final $(FLOW_ROOT)/flow/scripts/write_mode_sdc.tcl \
+	    $(sort $(wildcard $(FLOW_SDC_DIR)/*.sdc)), \
+	  rm -rf $(call FLOW_MODE_SDC,$*) && mkdir -p $(call FLOW_MODE_SDC,$*) && \
+	  $(foreach mode,$(FLOW_MODES),$(call FLOW_ORFS,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_mode_sdc.tcl \
+	    RUN_LOG_NAME_STEM=write_$(mode)_sdc MODE_SDC=$(FLOW_SDC_DIR)/$*.$(mode).sdc \
+	    OUTPUT_SDC=$(call FLOW_MODE_SDC,$*)/$*.$(mode).sdc > /dev/null && ) \
+	  ls -l $(call FLOW_MODE_SDC,$*))
+
 # Global route of the tree, with repair on its parasitics; the slack on
 # routed wires lands in grt.rpt. Detailed routing, with antenna repair,
 # follows only when that shows no overflow and timing nearly met.
@@ -222,7 +236,7 @@ $(addprefix early-,$(FLOW_LEVELS)): early-%: $(FLOW_BUILD_ROOT)/%/stamps/place
 $(call FLOW_STAMPS,mie_top)/import: $(foreach part,$(FLOW_PARTITIONS),$(call FLOW_STAMPS,$(part))/views)
 
 # stage targets per level: make place-mie_slice and so on
-$(foreach level,$(FLOW_LEVELS),$(foreach stage,import floorplan place check image abstract views groute cts grt route final, \
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,import floorplan place check image abstract views mode_sdc groute cts grt route final, \
   $(eval .PHONY: $(stage)-$(level)) \
   $(eval $(stage)-$(level): $(call FLOW_STAMPS,$(level))/$(stage))))
 
