@@ -31,6 +31,7 @@ help:
 	@echo "  make power-sources        the top's supply feed points in its sign-off configuration"
 	@echo "  make layout-images        pictures of the final layouts under doc/images"
 	@echo "  make census               cells of each final layout by origin, and the top's repair cells by bus"
+	@echo "  make handoff              the views that chip integration takes, per revision, under build/handoff"
 	@echo "  make test-place-faults    the placement checks on an unconnected supply, a bad macro and a miswired scan enable"
 	@echo "Synthesis and equivalence: make synth-LEVEL, make eqcheck-LEVEL"
 	@echo "Testbench: make bench (Verilator and four-state), make model-test, make vectors"
@@ -79,6 +80,36 @@ $(SIGNOFF_STATUS): build/signoff/%.status: views-% FORCE
 ifdef SIGNOFF_WHOLE
 build/signoff/mie_top.status: build/signoff/mie_slice.status build/signoff/mie_version.status
 endif
+
+# Views that chip integration takes, for each revision, under
+# build/handoff/REVISION: the top's merged GDS, LEF and Liberty at SS, TT
+# and FF, the netlists of the top and the partitions, their parasitics per
+# corner and an SDC per mode that stands alone. One set of RC rules serves
+# every corner, so each level's parasitics are one extraction under three
+# names.
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
+
+# $1 revision, $2 folder of the levels' builds
+define handoff_copy
+	rm -rf build/handoff/$1 && mkdir -p build/handoff/$1
+	cp $2/mie_top/views/mie_top.gds $2/mie_top/views/mie_top.lef build/handoff/$1/
+	for corner in $(HANDOFF_CORNERS); do cp $2/mie_top/views/mie_top_$$corner.lib build/handoff/$1/; done
+	for level in $(SIGNOFF_LEVELS); do \
+	  cp $2/$$level/views/$$level.v build/handoff/$1/ && \
+	  for corner in $(HANDOFF_CORNERS); do cp $2/$$level/views/$$level.spef build/handoff/$1/$${level}_$$corner.spef; done && \
+	  for mode in $(HANDOFF_MODES); do cp $2/$$level/mode_sdc/$$level.$$mode.sdc build/handoff/$1/; done \
+	  || exit 1; \
+	done
+	python3 scripts/check_sdc_alone.py build/handoff/$1/*.sdc
+	cd build/handoff/$1 && sha256sum * > ../$1.sha256 && ls -l
+endef
+
+.PHONY: handoff handoff-base
+handoff: handoff-base
+
+handoff-base: $(addprefix views-,$(SIGNOFF_LEVELS)) $(addprefix mode_sdc-,$(SIGNOFF_LEVELS))
+	$(call handoff_copy,base,build)
 
 # The top's supply feed points for sign-off, from its bump pattern (see the
 # Floorplan document, Power grid) and the M9 straps of its final DEF

@@ -159,7 +159,7 @@ checks_expect_failure = if ( $3 ) > $(call CHECKS_CASE,$1)/check.log 2>&1; then 
     echo "case $1: the check failed, but not with '$2'"; exit 1; fi; \
   echo "case $1: the check rejected the bad input, as it must"
 
-CHECKS_TEST_CASES := scan_cut scan_short reset_x vt util channels clocks clock_parasitics flat_timing gds_stamps
+CHECKS_TEST_CASES := scan_cut scan_short reset_x vt util channels clocks clock_parasitics flat_timing gds_stamps sdc_alone
 .PHONY: test-checks $(addprefix test-check-,$(CHECKS_TEST_CASES))
 test-checks: $(addprefix test-check-,$(CHECKS_TEST_CASES))
 
@@ -240,3 +240,9 @@ test-check-gds_stamps:
 	@head -c 100000 $(CHECKS_BUILD_ROOT)/mie_slice/final/mie_slice.gds > $(call CHECKS_CASE,gds_stamps)/cut.gds
 	@$(call checks_expect_failure,gds_stamps,not a GDSII stream, \
 	  $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/gds_stamps.py $(call CHECKS_CASE,gds_stamps)/cut.gds)
+
+# The hand-off's SDC check must refuse a constraint file that sources others.
+test-check-sdc_alone:
+	@$(call checks_case_folder,sdc_alone)
+	@$(call checks_expect_failure,sdc_alone,does not stand alone, \
+	  $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_sdc_alone.py $(CHECKS_ROOT)/constraints/mie_slice.func.sdc)
