@@ -185,9 +185,63 @@ Runs
      - 1,200 random requests over 50 regions in 10 sets (five regions to a
        four-way set), with stalls on both ports, table delays of 1 to 10 cycles
        and idle gaps
+   * - ``+test=scrubbed``
+     - A read of an all-zero sector with an all-zero stored tag at version 0,
+       first as a miss and fill, then as a hit. The base revision must fail
+       it (``scrubbed_read``). In the ECO revision's bench the same case must
+       pass, which tests the difference between the revisions both ways.
 
 The four-state simulator starts the ``+verilator+rand+reset+2`` run from a random
 state of ``mie_top`` instead, using the option in ``tools/``.
+
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision's bench is the base bench with ``eco/bench.patch``, which
+``make eco-bench`` applies to a copy and runs on the patched RTL in both
+simulators. The scoreboard takes the scrubbed-read rule, the controller
+agent writes a trace of every accepted request and its response, and the
+bench's ``check_trace.py`` replays that trace through the reference model
+with its ECO option, so every response of a run is checked against the
+model. It adds these cases, each printing ``CASE id PASS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Covers
+   * - ``scrubbed_read``
+     - as in the base bench, now expected to pass
+   * - ``scrubbed_hit``
+     - 36 scrubbed reads of cached regions at version 0, with no new misses
+   * - ``scrubbed_fill``
+     - eight scrubbed reads on one fill, a fill through a leaf that a
+       neighbour's spill wrote, and reads before and after an advance
+   * - ``scrubbed_data_bit``
+     - one sector bit set (bits 0, 128 and 255), on a hit and on a fill:
+       the read fails
+   * - ``scrubbed_tag_bit``
+     - one stored-tag bit set (bits 0, 32 and 63), on a hit and on a fill:
+       the read fails
+   * - ``scrubbed_advanced``
+     - version 1 after an advance, cached and refilled after a spill: the
+       read fails
+   * - ``scrubbed_write``
+     - all-zero writes at versions 0 and 1 return their computed MAC
+   * - ``scrubbed_unarmed``
+     - a scrubbed read before arming is refused
+   * - ``scrubbed_integrity``
+     - a scrubbed read after a tampered fill fails, and later ones are
+       refused until a core reset
+   * - ``scrubbed_workload`` (run ``+test=scrubbed_workload``)
+     - scrubbed reads mixed into the sustained workload at full rate, every
+       response checked against the model
+
+The ECO bench passes on the ECO RTL (14 runs in both simulators). Run on
+the base RTL, its ``scrubbed`` and ``scrubbed_workload`` runs fail, as
+they must, and the base bench's ``scrubbed_read`` fails on the ECO RTL. In
+``scrubbed_workload`` the rate stays at 1,000 sectors per 1,000 cycles, and
+all 13,096 responses, about 1,600 of them scrubbed reads, match the model.
 
 Review cases
 ------------
@@ -599,7 +653,7 @@ would expect:
 Known misses
 ------------
 
-All twelve runs pass against the current RTL, in Verilator and in the
+All thirteen runs pass against the base revision's RTL, in Verilator and in the
 four-state simulator, with the register-reset check judging ``axi_bvalid`` and
 ``axi_rvalid`` from the third edge like the ready outputs.
 
