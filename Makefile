@@ -5,6 +5,7 @@
 -include tools/synth.mk
 -include eco/eco.mk
 -include tools/flow.mk
+-include tools/eco.mk
 -include murphi/model.mk
 -include tb/bench.mk
 -include checks/checks.mk

@@ -1,0 +1,66 @@
+include = "signoff/mie_slice.limits.toml"
+name = "mie_slice-eco"
+design = "designs/mie_slice_eco.json"
+
+[files]
+synth = "build/eco/mie_slice/synth/mie_slice.v"
+def = "build/eco/mie_slice/final/mie_slice.def"
+gds = "build/eco/mie_slice/final/mie_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mie_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mie_slice.shift.sdc"]
+
+# port budgets, derived in Constraints (Partition ports)
+[[timing.port]]
+name = "key*"
+input_pct = [0, 30]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_*"
+input_pct = [0, 30]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.v"]
+
+# The slice is tested where it stands in the top's bench, which also builds the
+# version partition and its SRAMs.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and the chain are put in after the floorplan, and functional mode holds scan_en low"
+
+# The ECO starts from the base revision's routed slice. Its DEF stands for
+# the database, which the sign-off reads only as DEF. The new registers join
+# clock leaves of the tree and the scan chain, and the two spare flops that
+# two of them took are renamed, so these names leave the tree and placement
+# comparisons.
+[frozen]
+start = "build/mie_slice/final/mie_slice.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_table.row*zero_sector*", "u_table.row*zero_version*", "u_finish.expected_scrub*", "spare_ring_14", "spare_ring_15"]
+reason = "functional ECO on the routed slice: new registers on existing clock leaves and scan chain, spare flops reused"
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
