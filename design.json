@@ -86,8 +86,7 @@
       "+test=reg_reset",
       "+test=xbar_reset +verilator+rand+reset+2",
       "+test=reset_sweep",
-      "+test=random +seed=3",
-      "+test=scrubbed"
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps",
     "seconds": 12

@@ -123,7 +123,11 @@ Runs
        table is filled and spilled), replay after an
        advance, advance on a hit and on a cold region, 400 random requests,
        six requests that reuse the ID of an outstanding one, ``CTRL.ENABLE``
-       cleared on an armed engine, counters
+       cleared on an armed engine, counters, and last a read of an all-zero
+       sector with an all-zero stored tag at version 0, first on a fill and
+       then on a hit, which the base revision must fail
+       (``scrubbed_read``; the ECO revision's bench expects it to pass, so
+       the difference between the revisions is tested both ways)
    * - ``+test=directed``
      - R1, three advances of a cold region back to back and with reads
        between them (S1), R5 (five advanced regions in one set), a miss on an
@@ -185,11 +189,6 @@ Runs
      - 1,200 random requests over 50 regions in 10 sets (five regions to a
        four-way set), with stalls on both ports, table delays of 1 to 10 cycles
        and idle gaps
-   * - ``+test=scrubbed``
-     - A read of an all-zero sector with an all-zero stored tag at version 0,
-       first as a miss and fill, then as a hit. The base revision must fail
-       it (``scrubbed_read``). In the ECO revision's bench the same case must
-       pass, which tests the difference between the revisions both ways.
 
 The four-state simulator starts the ``+verilator+rand+reset+2`` run from a random
 state of ``mie_top`` instead, using the option in ``tools/``.
@@ -653,7 +652,7 @@ would expect:
 Known misses
 ------------
 
-All thirteen runs pass against the base revision's RTL, in Verilator and in the
+All twelve runs pass against the base revision's RTL, in Verilator and in the
 four-state simulator, with the register-reset check judging ``axi_bvalid`` and
 ``axi_rvalid`` from the third edge like the ready outputs.
 

@@ -46,3 +46,10 @@ top-route-1,mie_top,detailed route (did not close),0.020,0.000,0.027,10,54401,no
 top-route-2,mie_top,final (detailed route),0.043,0.000,0.027,2,2,not recorded
 top-route-3,mie_top,sign-off (stopped before drc),0.035,0.000,-0.002,2,0,not recorded
 top-route-4,mie_top,sign-off (whole run),0.026,0.000,0.019,7,0,4253
+slice-gds-repro,mie_slice,final (twice on copies of one build),not timed,not timed,not timed,not run,not run,not recorded
+top-deal-layers,mie_top,placement (deal buses on M6 and M7; dropped),not timed,not timed,not timed,not run,not run,not recorded
+top-noise-1,mie_top,sign-off (slack and electrical only; slew failed on scan_en),0.009,0.000,0.014,4,not run,not recorded
+top-noise-2,mie_top,sign-off (placement electrical slack routing clocks),0.014,0.000,0.014,2,not run,2870
+base-signoff-1,mie_slice,sign-off (whole run; SIGNOFF PASS),0.065,0.000,0.011,not recorded,0,4637
+base-signoff-1,mie_version,sign-off (whole run; SIGNOFF PASS),0.041,0.000,0.012,not recorded,0,3866
+base-signoff-1,mie_top,sign-off (stopped in its run for the top-noise layout),not recorded,not recorded,not recorded,not recorded,not run,not recorded

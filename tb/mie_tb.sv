@@ -617,7 +617,6 @@ module mie_tb;
             "xbar_reset":   test_xbar_reset();
             "reset_sweep":  test_reset_sweep();
             "random":       test_random();
-            "scrubbed":     test_scrubbed();
             default:        fail({"unknown test ", test_name});
         endcase
 

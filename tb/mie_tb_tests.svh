@@ -256,6 +256,9 @@ task automatic test_basic();
     reg_write(REG_CTRL, 32'd1, OKAY);
     drain("after re-enable");
     reg_expect(REG_STATUS, 32'h5, 32'hF);
+
+    // a scrubbed sector at version 0 fails like any wrong tag
+    test_scrubbed_read(key);
     check_counters("end of basic");
 endtask
 
@@ -950,16 +953,6 @@ task automatic test_random();
     drain("random traffic");
     report_walker("random");
     check_counters("end of random");
-endtask
-
-// A read of a scrubbed sector at version 0: all-zero data with a zero stored tag
-task automatic test_scrubbed();
-    logic [127:0] key;
-
-    key = random_key();
-    arm(key, {8'h00, 32'h0C00_0000});
-    test_scrubbed_read(key);
-    check_counters("end of scrubbed");
 endtask
 
 // The MAC of a zero sector is not zero, so the read fails like any wrong tag,
