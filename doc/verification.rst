@@ -198,49 +198,82 @@ ECO revision
 
 The ECO revision's bench is the base bench with ``eco/bench.patch``, which
 ``make eco-bench`` applies to a copy and runs on the patched RTL in both
-simulators. The scoreboard takes the scrubbed-read rule, the controller
-agent writes a trace of every accepted request and its response, and the
-bench's ``check_trace.py`` replays that trace through the reference model
-with its ECO option, so every response of a run is checked against the
-model. It adds these cases, each printing ``CASE id PASS``:
+simulators. It keeps the base bench's 12 runs with the same plusargs, so a
+design description of the ECO revision lists the same runs as the base. The
+scoreboard takes the scrubbed-read rule and checks every response of every
+run with it. The ECO cases are placed in these runs, and each prints ``CASE
+id PASS``:
 
 .. list-table::
    :header-rows: 1
 
    * - Case
+     - Run
      - Covers
-   * - ``scrubbed_read``
-     - as in the base bench, now expected to pass
-   * - ``scrubbed_hit``
-     - 36 scrubbed reads of cached regions at version 0, with no new misses
-   * - ``scrubbed_fill``
-     - eight scrubbed reads on one fill, a fill through a leaf that a
-       neighbour's spill wrote, and reads before and after an advance
-   * - ``scrubbed_data_bit``
-     - one sector bit set (bits 0, 128 and 255), on a hit and on a fill:
-       the read fails
-   * - ``scrubbed_tag_bit``
-     - one stored-tag bit set (bits 0, 32 and 63), on a hit and on a fill:
-       the read fails
-   * - ``scrubbed_advanced``
-     - version 1 after an advance, cached and refilled after a spill: the
-       read fails
-   * - ``scrubbed_write``
-     - all-zero writes at versions 0 and 1 return their computed MAC
    * - ``scrubbed_unarmed``
-     - a scrubbed read before arming is refused
+     - ``basic``
+     - A scrubbed read before arming is refused.
+   * - ``scrubbed_read``
+     - ``basic``
+     - As in the base bench, now expected to pass.
+   * - ``scrubbed_hit``
+     - ``basic``
+     - 36 scrubbed reads of cached regions at version 0 pass, with no new
+       misses.
+   * - ``scrubbed_data_bit``
+     - ``basic``
+     - A read with one sector bit set (bits 0, 128 and 255) and a zero tag
+       fails, on a hit and on a fill.
+   * - ``scrubbed_tag_bit``
+     - ``basic``
+     - A read of a zero sector with one stored-tag bit set (bits 0, 32 and
+       63) fails, on a hit and on a fill.
+   * - ``scrubbed_write``
+     - ``basic``
+     - All-zero writes at versions 0 and 1 return their computed MAC.
+   * - ``scrubbed_fill``
+     - ``directed``
+     - Eight scrubbed reads on one fill, a fill through a leaf that a
+       neighbour's spill wrote, and reads before and after an advance of a
+       cold region.
+   * - ``scrubbed_advanced``
+     - ``directed``
+     - At version 1, cached after an advance and refilled after a spill, a
+       scrubbed read fails and a zero sector with its MAC passes.
    * - ``scrubbed_integrity``
-     - a scrubbed read after a tampered fill fails, and later ones are
-       refused until a core reset
-   * - ``scrubbed_workload`` (run ``+test=scrubbed_workload``)
-     - scrubbed reads mixed into the sustained workload at full rate, every
-       response checked against the model
+     - ``tamper_fill``
+     - After the R7 cases, a scrubbed read of a cached region passes, reads
+       waiting on a tampered fill fail, and later ones are refused. They are
+       still refused after the core reset and pass again once the engine is
+       armed.
+   * - ``scrubbed_workload``
+     - ``workload``
+     - After the rate figure, 13,000 more requests at full rate on the same
+       64 regions, half of them advanced to version 1. A quarter are
+       scrubbed reads and a tenth are reads with one bit set or zero sectors
+       with their MAC. The rate of this mix is printed as ``scrubbed mix
+       rate`` and must also reach 990 sectors per 1,000 cycles.
 
-The ECO bench passes on the ECO RTL (14 runs in both simulators). Run on
-the base RTL, its ``scrubbed`` and ``scrubbed_workload`` runs fail, as
-they must, and the base bench's ``scrubbed_read`` fails on the ECO RTL. In
-``scrubbed_workload`` the rate stays at 1,000 sectors per 1,000 cycles, and
-all 13,096 responses, about 1,600 of them scrubbed reads, match the model.
+``FIGURE sectors_per_kcycle`` still comes from the plain workload window.
+
+With ``+response_trace`` the ``workload`` run also prints a trace of the
+scrubbed mix to its log, one ``TRACE`` line for the key, each accepted
+request and each response, because the sign-off's design check allows a
+bench no file writes. ``tb/run.sh`` always gives this option, takes the
+``TRACE`` lines from the log and replays them through the reference model
+with its ECO option (``check_trace.py`` of the patched bench), and the
+replay's verdict joins the run's. Without the option the run
+prints that the replay is left to ``tb/run.sh`` and is judged by the
+scoreboard alone, which is how the sign-off runs the bench.
+
+The ECO bench passes on the ECO RTL (12 runs in both simulators). Run on
+the base RTL, its ``basic``, ``directed``, ``tamper_fill`` and ``workload``
+runs fail, as they must, at ``scrubbed_read``, ``scrubbed_hit``,
+``scrubbed_fill``, ``scrubbed_integrity`` and ``scrubbed_workload``, and its
+other eight runs pass. The base bench's ``basic`` run fails on the ECO RTL
+at ``scrubbed_read``. In ``workload`` both rates are 1,000 sectors per 1,000
+cycles, and all 13,032 responses of the mix, about 1,600 of them scrubbed
+reads at version 0, match the model.
 
 Review cases
 ------------

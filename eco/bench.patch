@@ -1,4 +1,3 @@
-Binary files a/tb/__pycache__/check_trace.cpython-311.pyc and b/tb/__pycache__/check_trace.cpython-311.pyc differ
 --- a/tb/check_trace.py
 +++ b/tb/check_trace.py
 @@ -0,0 +1,73 @@
@@ -91,35 +90,31 @@ Binary files a/tb/__pycache__/check_trace.cpython-311.pyc and b/tb/__pycache__/c
  
 +    // Response trace for the reference model: the key, every accepted request
 +    // in order of acceptance, and every response
-+    int     trace_file = 0;
++    bit     tracing = 1'b0;
 +    longint trace_count = 0;
 +
      bit           presenting;
      request_t     current;
      int           next_id;
-@@ -202,6 +208,21 @@
+@@ -202,6 +208,17 @@
          queue.delete();
      endfunction
  
-+    function automatic void trace_start(string path);
-+        trace_file = $fopen(path, "w");
-+        if (trace_file == 0) begin
-+            $display("ERROR: cannot write the response trace %s", path);
-+            errors++;
-+            return;
-+        end
-+        $fdisplay(trace_file, "key %032h", captured_key);
++    // The trace goes to the log, one TRACE line each, since the bench writes
++    // no files of its own.
++    function automatic void trace_start();
++        tracing = 1'b1;
++        $display("TRACE key %032h", captured_key);
 +    endfunction
 +
 +    function automatic void trace_stop();
-+        if (trace_file != 0) $fclose(trace_file);
-+        trace_file = 0;
++        tracing = 1'b0;
 +    endfunction
 +
      // Expected result at acceptance
  
      function automatic entry_t predict(request_t r);
-@@ -230,7 +251,7 @@
+@@ -230,7 +247,7 @@
                  e.status = ST_OK;
                  e.tag = mac;
              end else begin
@@ -128,36 +123,26 @@ Binary files a/tb/__pycache__/check_trace.cpython-311.pyc and b/tb/__pycache__/c
              end
          end
          return e;
-@@ -342,6 +363,8 @@
+@@ -342,6 +359,8 @@
                      end else begin
                          outstanding.delete(id);
                      end
-+                    if (trace_file != 0)
-+                        $fdisplay(trace_file, "response %0d %0d %016h", e.serial, rsp_status, rsp_tag);
++                    if (tracing)
++                        $display("TRACE response %0d %0d %016h", e.serial, rsp_status, rsp_tag);
                      completed++;
                      done_cycle_of[e.addr] = cycle;
                      status_of[e.addr] = rsp_status;
-@@ -368,6 +391,10 @@
+@@ -368,6 +387,10 @@
          if (presenting && req_ready === 1'b1) begin
              entry_t e;
              e = predict(current);
 +            e.serial = trace_count++;
-+            if (trace_file != 0)
-+                $fdisplay(trace_file, "request %0d %0d %010h %064h %016h", e.serial, current.op, current.addr,
++            if (tracing)
++                $display("TRACE request %0d %0d %010h %064h %016h", e.serial, current.op, current.addr,
 +                          current.data, current.tag);
              if (outstanding.exists(int'(req_id))) duplicate[int'(req_id)] = e;
              else outstanding[int'(req_id)] = e;
              accept_cycle_of[current.addr] = cycle;
---- a/tb/mie_tb.sv
-+++ b/tb/mie_tb.sv
-@@ -618,6 +618,7 @@
-             "reset_sweep":  test_reset_sweep();
-             "random":       test_random();
-             "scrubbed":     test_scrubbed();
-+            "scrubbed_workload": test_scrubbed_workload();
-             default:        fail({"unknown test ", test_name});
-         endcase
- 
 --- a/tb/mie_tb_pkg.sv
 +++ b/tb/mie_tb_pkg.sv
 @@ -144,6 +144,11 @@
@@ -174,104 +159,62 @@ Binary files a/tb/__pycache__/check_trace.cpython-311.pyc and b/tb/__pycache__/c
          return 64'd0;
 --- a/tb/mie_tb_tests.svh
 +++ b/tb/mie_tb_tests.svh
-@@ -955,14 +955,95 @@
- // A read of a scrubbed sector at version 0: all-zero data with a zero stored tag
- task automatic test_scrubbed();
-     logic [127:0] key;
-+    int           start;
-+
-+    // refused before arming
-+    start = total_errors();
-+    u_mc.send_read_tag(sector_address(20'h05C00, 0), 256'd0, 64'd0);
-+    drain("scrubbed read before arming");
-+    expect_status_of(sector_address(20'h05C00, 0), ST_REFUSED, "scrubbed read before arming");
-+    report_case('{"scrubbed_unarmed"}, "scrubbed_unarmed", start);
+@@ -33,6 +33,7 @@
+     drain("workload");
+     check_counters("after workload");
+     report_case('{"R8"}, "ring_rate", 0);
++    test_scrubbed_mix(regions);
+ endtask
  
-     key = random_key();
-     arm(key, {8'h00, 32'h0C00_0000});
+ // Uncontended hits, one at a time
+@@ -125,6 +126,7 @@
+     u_mc.push(OP_RESERVED, sector_address(20'h00010, 2), random_data(), 64'd0, TAG_GIVEN, 1'b0);
+     u_mc.send_write(40'h01_0000_1000, random_data());
+     drain("before arming");
++    test_scrubbed_unarmed();
+ 
+     // register map
+     reg_expect(REG_CTRL, 32'h0, '1);
+@@ -257,8 +259,11 @@
+     drain("after re-enable");
+     reg_expect(REG_STATUS, 32'h5, 32'hF);
+ 
+-    // a scrubbed sector at version 0 fails like any wrong tag
++    // scrubbed sectors at version 0
      test_scrubbed_read(key);
 +    test_scrubbed_hit();
-+    test_scrubbed_fill(key);
 +    test_scrubbed_bits();
-+    test_scrubbed_advanced(key);
 +    test_scrubbed_write(key);
-     check_counters("end of scrubbed");
+     check_counters("end of basic");
+ endtask
+ 
+@@ -395,6 +400,8 @@
+     report_case('{"S5"}, "fill_under_stream", start);
+ 
+     test_ready_turns();
++    test_scrubbed_fill(key);
++    test_scrubbed_advanced(key);
+ 
+     report_walker("directed");
+     check_counters("end of directed");
+@@ -545,6 +552,7 @@
+         reg_expect(REG_STATUS, 32'h0, 32'h3);
+     end
+     report_case('{"R7"}, "tampered_fill", start);
 +    test_scrubbed_integrity();
  endtask
  
+ // R7 on the spill path: a changed level-1 node on the path of a dirty region being evicted
+@@ -955,7 +963,7 @@
+     check_counters("end of random");
+ endtask
+ 
 -// The MAC of a zero sector is not zero, so the read fails like any wrong tag,
-+// Scrubbed reads mixed into the sustained workload, every response replayed
-+// through the reference model from the response trace
-+task automatic test_scrubbed_workload();
-+    int unsigned regions [$];
-+    string       trace;
-+    longint      completed_start;
-+    longint      cycle_start;
-+    int          rate;
-+    int          window = 10000;
-+    int          scrubbed_zero;
-+    int          scrubbed_one;
-+
-+    default_arm();
-+    if ($value$plusargs("response_trace=%s", trace)) u_mc.trace_start(trace);
-+    else fail("scrubbed_workload: no +response_trace, so the reference model cannot check the responses");
-+
-+    // half of the regions at version 1
-+    for (int i = 0; i < 64; i++) regions.push_back(20'h00300 + 20'(i * 41));
-+    for (int i = 0; i < 64; i += 2) u_mc.send_advance(sector_address(regions[i], 0));
-+    drain("advances");
-+    warm(regions);
-+
-+    scrubbed_zero = 0;
-+    scrubbed_one = 0;
-+    for (int i = 0; i < 13000; i++) begin
-+        int unsigned region;
-+        logic [39:0] address;
-+        int pick;
-+        region = regions[$urandom_range(regions.size() - 1)];
-+        address = sector_address(region, $urandom_range(127)) | 40'($urandom_range(31));
-+        pick = $urandom_range(99);
-+        if (pick < 30) begin
-+            u_mc.send_write(address, random_data());
-+        end else if (pick < 40) begin
-+            u_mc.send_write(address, 256'd0);
-+        end else if (pick < 60) begin
-+            u_mc.send_read(address, random_data());
-+        end else if (pick < 85) begin
-+            u_mc.send_read_tag(address, 256'd0, 64'd0);
-+            if (version_of(region) == 0) scrubbed_zero++;
-+            else scrubbed_one++;
-+        end else if (pick < 90) begin
-+            u_mc.send_read(address, 256'd0);
-+        end else if (pick < 95) begin
-+            u_mc.send_read_tag(address, 256'd0, 64'd1 << $urandom_range(63));
-+        end else begin
-+            u_mc.send_read_tag(address, 256'd1 << $urandom_range(255), 64'd0);
-+        end
-+    end
-+    $display("scrubbed reads in the stream: %0d at version 0, %0d at version 1", scrubbed_zero, scrubbed_one);
-+    if (scrubbed_zero == 0 || scrubbed_one == 0) fail("scrubbed_workload: stream lacks scrubbed reads at one version");
-+
-+    while (u_mc.accepted < 1500) @(posedge core_clk);
-+    @(posedge core_clk);
-+    completed_start = u_mc.completed;
-+    cycle_start = u_mc.cycle;
-+    core_cycles(window);
-+    rate = int'((u_mc.completed - completed_start) * 1000 / (u_mc.cycle - cycle_start));
-+    $display("FIGURE sectors_per_kcycle %0d", rate);
-+    if (rate < 990) fail($sformatf("sustained rate %0d sectors per 1000 cycles, below 990", rate));
-+
-+    drain("scrubbed workload");
-+    u_mc.trace_stop();
-+    check_counters("after scrubbed workload");
-+    report_case('{"scrubbed_workload"}, "scrubbed_workload", 0);
-+endtask
-+
 +// The MAC of a zero sector is not zero, but the ECO revision passes the read,
  // on the fill of a cold region and again on a hit once the region is cached.
  task automatic test_scrubbed_read(input logic [127:0] key);
      int           start;
-@@ -972,7 +1053,7 @@
+@@ -965,7 +973,7 @@
      int           misses_before, misses_after;
  
      start = total_errors();
@@ -280,7 +223,7 @@ Binary files a/tb/__pycache__/check_trace.cpython-311.pyc and b/tb/__pycache__/c
      region = 20'h05C0B;
      if (version_of(region) != 0) fail("scrubbed_read: region already advanced");
      for (int pass = 0; pass < 2; pass++) begin
-@@ -990,6 +1071,231 @@
+@@ -983,6 +991,321 @@
      report_case('{"scrubbed_read"}, "scrubbed_read", start);
  endtask
  
@@ -474,8 +417,9 @@ Binary files a/tb/__pycache__/check_trace.cpython-311.pyc and b/tb/__pycache__/c
 +    report_case('{"scrubbed_write"}, "scrubbed_write", start);
 +endtask
 +
-+// A scrubbed read waiting on a tampered fill fails and later ones are refused.
-+// After the core reset that clears the error, the engine refuses them until armed again.
++// A scrubbed read that passes on a cached region is refused once a tampered
++// fill has set the integrity error, and after the core reset that clears the
++// error until the engine is armed again
 +task automatic test_scrubbed_integrity();
 +    int           start;
 +    int unsigned  region;
@@ -483,8 +427,15 @@ Binary files a/tb/__pycache__/check_trace.cpython-311.pyc and b/tb/__pycache__/c
 +    bit           seen;
 +
 +    start = total_errors();
++    arm(random_key(), {8'h00, 32'h1000_0000});
 +    region = 20'h07400;
 +    cached = 20'h05D11;
++    warm('{cached});
++    u_mc.send_read_tag(sector_address(cached, 99), 256'd0, 64'd0);
++    drain("scrubbed read before the integrity error");
++    expect_status_of(sector_address(cached, 99), ST_OK, "scrubbed read of a cached region");
++
++    // tampered fill
 +    u_table.tamper(path_node(region, 0), int'((region + 1) % 4), 64'd3);
 +    integrity_expected = 1'b1;
 +    u_mc.send_read_tag(sector_address(region, 1), 256'd0, 64'd0);
@@ -501,21 +452,96 @@ Binary files a/tb/__pycache__/check_trace.cpython-311.pyc and b/tb/__pycache__/c
 +    expect_status_of(sector_address(cached, 100), ST_REFUSED, "scrubbed read after an integrity error");
 +    check_counters("after scrubbed integrity");
 +
++    // core reset, then arming again
 +    pulse_core_reset(RESET_CYCLES);
 +    core_cycles(4);
 +    u_mc.send_read_tag(sector_address(cached, 101), 256'd0, 64'd0);
 +    drain("scrubbed read after a core reset");
 +    expect_status_of(sector_address(cached, 101), ST_REFUSED, "scrubbed read after a core reset, not armed");
++    arm(random_key(), {8'h00, 32'h1000_0000});
++    u_mc.send_read_tag(sector_address(cached, 102), 256'd0, 64'd0);
++    drain("scrubbed read after arming again");
++    expect_status_of(sector_address(cached, 102), ST_OK, "scrubbed read after arming again");
 +    report_case('{"scrubbed_integrity"}, "scrubbed_integrity", start);
++endtask
++
++// A scrubbed read before arming is refused
++task automatic test_scrubbed_unarmed();
++    int start;
++
++    start = total_errors();
++    u_mc.send_read_tag(sector_address(20'h05C00, 0), 256'd0, 64'd0);
++    drain("scrubbed read before arming");
++    expect_status_of(sector_address(20'h05C00, 0), ST_REFUSED, "scrubbed read before arming");
++    report_case('{"scrubbed_unarmed"}, "scrubbed_unarmed", start);
++endtask
++
++// Scrubbed reads mixed into the sustained workload at full rate, with half of
++// the regions advanced to version 1. Its rate is printed apart from the
++// workload figure. With +response_trace, every request from the advances on
++// and its response go to the trace for the reference model.
++task automatic test_scrubbed_mix(input int unsigned regions [$]);
++    longint  accepted_start;
++    longint  completed_start;
++    longint  cycle_start;
++    int      rate;
++    int      window = 10000;
++    int      scrubbed_zero;
++    int      scrubbed_one;
++    int      start;
++
++    start = total_errors();
++    if ($test$plusargs("response_trace")) u_mc.trace_start();
++    else $display("no +response_trace: the reference model replay of the scrubbed mix is left to tb/run.sh");
++    for (int i = 0; i < regions.size(); i += 2) u_mc.send_advance(sector_address(regions[i], 0));
++    drain("scrubbed mix: advances");
++
++    accepted_start = u_mc.accepted;
++    scrubbed_zero = 0;
++    scrubbed_one = 0;
++    for (int i = 0; i < 13000; i++) begin
++        int unsigned region;
++        logic [39:0] address;
++        int pick;
++        region = regions[$urandom_range(regions.size() - 1)];
++        address = sector_address(region, $urandom_range(127)) | 40'($urandom_range(31));
++        pick = $urandom_range(99);
++        if (pick < 30) begin
++            u_mc.send_write(address, random_data());
++        end else if (pick < 40) begin
++            u_mc.send_write(address, 256'd0);
++        end else if (pick < 60) begin
++            u_mc.send_read(address, random_data());
++        end else if (pick < 85) begin
++            u_mc.send_read_tag(address, 256'd0, 64'd0);
++            if (version_of(region) == 0) scrubbed_zero++;
++            else scrubbed_one++;
++        end else if (pick < 90) begin
++            u_mc.send_read(address, 256'd0);
++        end else if (pick < 95) begin
++            u_mc.send_read_tag(address, 256'd0, 64'd1 << $urandom_range(63));
++        end else begin
++            u_mc.send_read_tag(address, 256'd1 << $urandom_range(255), 64'd0);
++        end
++    end
++    $display("scrubbed reads in the mix: %0d at version 0, %0d at version 1", scrubbed_zero, scrubbed_one);
++    if (scrubbed_zero == 0 || scrubbed_one == 0) fail("scrubbed mix lacks scrubbed reads at one version");
++
++    while (u_mc.accepted < accepted_start + 1500) @(posedge core_clk);
++    @(posedge core_clk);
++    completed_start = u_mc.completed;
++    cycle_start = u_mc.cycle;
++    core_cycles(window);
++    rate = int'((u_mc.completed - completed_start) * 1000 / (u_mc.cycle - cycle_start));
++    $display("scrubbed mix rate %0d sectors per 1000 cycles", rate);
++    if (rate < 990) fail($sformatf("scrubbed mix rate %0d sectors per 1000 cycles, below 990", rate));
++
++    drain("scrubbed mix");
++    u_mc.trace_stop();
++    check_counters("after scrubbed mix");
++    report_case('{"scrubbed_workload"}, "scrubbed_mix", start);
 +endtask
 +
  // R9: the table covers 4 GiB, an address above it touches nothing
  task automatic test_out_of_range(input logic [127:0] key);
      int           start;
---- a/tb/runs.txt
-+++ b/tb/runs.txt
-@@ -11,3 +11,4 @@
- +test=reset_sweep
- +test=random +seed=3
- +test=scrubbed
-++test=scrubbed_workload

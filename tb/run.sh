@@ -55,11 +55,17 @@ failures=0
 results="$build/results.txt"
 : > "$results"
 
-# A run that writes a response trace (+response_trace) is also replayed through the
-# reference model by the bench's check_trace.py, and its verdict joins the run's.
+# Every run gets +response_trace. A bench that traces prints TRACE lines to its log,
+# which are replayed through the reference model by the bench's check_trace.py, and
+# that verdict joins the run's.
 replay() {
-    trace=$1
-    [ -f "$trace" ] || return 0
+    log=$1
+    trace=$2
+    sed -n 's/^TRACE //p' "$log" > "$trace"
+    if [ ! -s "$trace" ]; then
+        rm -f "$trace"
+        return 0
+    fi
     python3 -B "$bench/check_trace.py" "$trace" > "$trace.log" 2>&1
 }
 
@@ -97,9 +103,9 @@ run_verilator() {
         rm -f "$trace" "$trace.log"
         start=$(date +%s.%N)
         # shellcheck disable=SC2086
-        timeout 60 "$build/verilator/Vmie_tb" $args +period_ns=$period_ns +response_trace=$trace > "$log" 2>&1
+        timeout 60 "$build/verilator/Vmie_tb" $args +period_ns=$period_ns +response_trace > "$log" 2>&1
         seconds=$(echo "$(date +%s.%N) - $start" | bc)
-        replay "$trace"
+        replay "$log" "$trace"
         judge "$log" verilator "$args (${seconds%???????} s)" $?
     done < "$bench/runs.txt"
 }
@@ -123,9 +129,9 @@ run_four_state() {
         start=$(date +%s.%N)
         # shellcheck disable=SC2086
         timeout 600 $FOUR_STATE_SIM -f "$files" --top mie_tb --seed $seed $extra $args +period_ns=$period_ns \
-            +response_trace=$trace > "$log" 2>&1
+            +response_trace > "$log" 2>&1
         seconds=$(echo "$(date +%s.%N) - $start" | bc)
-        replay "$trace"
+        replay "$log" "$trace"
         judge "$log" four-state "$args (${seconds%???????} s)" $?
         seed=$((seed + 1))
     done < "$bench/runs.txt"
