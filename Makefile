@@ -27,13 +27,14 @@ help:
 	@echo "  make final-LEVEL          final database, DEF, GDS and netlist under build/LEVEL/final"
 	@echo "  make early-LEVEL          early sign-off of a placed level"
 	@echo "  make views-LEVEL          hand-off views under build/LEVEL/views: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC"
-	@echo "  make signoff              every level to GDS, the sign-off command on each (partitions first), then make checks"
-	@echo "  make signoff-LEVEL        the sign-off command on one level, into build/signoff/LEVEL"
+	@echo "  make signoff              every level of both revisions to GDS, the sign-off command on each (partitions first), then make checks"
+	@echo "  make signoff-NAME         the sign-off command on one level, LEVEL or LEVEL_eco, into build/signoff/NAME"
 	@echo "  make power-sources        the top's supply feed points in its sign-off configuration"
 	@echo "  make layout-images        pictures of the final layouts under doc/images"
 	@echo "  make census               cells of each final layout by origin, and the top's repair cells by bus"
 	@echo "  make handoff              the views that chip integration takes, per revision, under build/handoff"
 	@echo "  make test-place-faults    the placement checks on an unconnected supply, a bad macro and a miswired scan enable"
+	@echo "ECO revision: make eco-LEVEL, views-eco-LEVEL and mode_sdc-eco-LEVEL for mie_slice and mie_top, make handoff-eco"
 	@echo "Synthesis and equivalence: make synth-LEVEL, make eqcheck-LEVEL"
 	@echo "Testbench: make bench (Verilator and four-state), make model-test, make vectors"
 	@echo "Protocol models: make model (outside CI)"
@@ -41,45 +42,57 @@ help:
 	@echo "The same checks on bad inputs, each of which must fail: make test-checks"
 	@echo "Checks of every landing: make ci"
 
-# Whole sign-off: every level from the committed files to GDS and its
-# hand-off views, then the sign-off command on each level, each into its own
-# folder build/signoff/LEVEL, and then the project's own checks, which read
-# those folders. The partitions are judged while the top is built, and the
-# top only after both, on the same GDS files, since its levels check compares
-# them with the partitions' reports. Every level runs even if one fails.
+# Whole sign-off: every level of both revisions from the committed files to
+# GDS and its hand-off views, then the sign-off command on each, each into
+# its own folder build/signoff/NAME, and then the project's own checks, which
+# read those folders. The partitions are judged while the tops are built, and
+# each top only after its partitions, on the same GDS files, since its levels
+# check compares them with the partitions' reports. Every run goes on even if
+# another fails.
 SIGNOFF_COMMAND ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_JOBS_mie_top ?= 8
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS := mie_slice mie_version mie_top
-SIGNOFF_STATUS := $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).status)
+SIGNOFF_ECO_LEVELS := mie_slice_eco mie_top_eco
+SIGNOFF_RUNS := $(SIGNOFF_LEVELS) $(SIGNOFF_ECO_LEVELS)
+SIGNOFF_STATUS := $(foreach run,$(SIGNOFF_RUNS),build/signoff/$(run).status)
 SIGNOFF_SUMMARY = grep -E "^(PASS|FAIL|OPEN|ERROR|SKIP) |^ +fail|^SIGNOFF" build/signoff/$1.log; \
   [ "$$(cat build/signoff/$1.status 2>/dev/null)" = 0 ] || { echo "signoff-$1: not signed off, see build/signoff/$1.log"; exit 1; }
 
-.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_RUNS))
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) SIGNOFF_WHOLE=1 $(SIGNOFF_STATUS) || status=1; \
-	for level in $(SIGNOFF_LEVELS); do \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) SIGNOFF_WHOLE=1 ECO_AFTER_BASE=1 $(SIGNOFF_STATUS) || status=1; \
+	for level in $(SIGNOFF_RUNS); do \
 	  echo "== $$level"; ( $(call SIGNOFF_SUMMARY,$$level) ) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
-$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: build/signoff/%.status
+$(addprefix signoff-,$(SIGNOFF_RUNS)): signoff-%: build/signoff/%.status
 	@$(call SIGNOFF_SUMMARY,$*)
 
-# the exit status of a level's run; the target itself never fails
-$(SIGNOFF_STATUS): build/signoff/%.status: views-% FORCE
+# What each run reads: a level's views, and for the ECO revision also the
+# patched RTL and testbench that its design files name
+SIGNOFF_INPUTS_mie_slice_eco = views-eco-mie_slice build/eco/rtl.applied build/eco/tb.applied
+SIGNOFF_INPUTS_mie_top_eco = views-eco-mie_top build/eco/rtl.applied build/eco/tb.applied
+$(foreach run,$(SIGNOFF_RUNS),$(eval build/signoff/$(run).status: $(or $(SIGNOFF_INPUTS_$(run)),views-$(run))))
+
+# the exit status of a run; the target itself never fails
+$(SIGNOFF_STATUS): build/signoff/%.status: FORCE
 	@mkdir -p build/signoff && rm -f $@
 	@echo "signoff: $* started $$(date -u +%H:%M:%S)"
 	@$(SIGNOFF_COMMAND) run signoff/$*.toml -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) $(SIGNOFF_ARGS) --out build/signoff/$* \
 	  > build/signoff/$*.log 2>&1; echo $$? > $@
 	@echo "signoff: $* ended $$(date -u +%H:%M:%S): $$(tail -1 build/signoff/$*.log)"
 
+# The ECO runs' frozen checks start from the base's final DEFs.
 ifdef SIGNOFF_WHOLE
 build/signoff/mie_top.status: build/signoff/mie_slice.status build/signoff/mie_version.status
+build/signoff/mie_slice_eco.status: final-mie_slice
+build/signoff/mie_top_eco.status: build/signoff/mie_slice_eco.status build/signoff/mie_version.status final-mie_top
 endif
 
 # Views that chip integration takes, for each revision, under
@@ -91,33 +104,46 @@ endif
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 
-# $1 revision, $2 folder of the levels' builds
+# $1 revision, $2 the top's build folder, $3 the partitions' build folders,
+# each named after its level
 define handoff_copy
 	rm -rf build/handoff/$1 && mkdir -p build/handoff/$1
-	cp $2/mie_top/views/mie_top.gds $2/mie_top/views/mie_top.lef build/handoff/$1/
-	for corner in $(HANDOFF_CORNERS); do cp $2/mie_top/views/mie_top_$$corner.lib build/handoff/$1/; done
-	for level in $(SIGNOFF_LEVELS); do \
-	  cp $2/$$level/views/$$level.v build/handoff/$1/ && \
-	  for corner in $(HANDOFF_CORNERS); do cp $2/$$level/views/$$level.spef build/handoff/$1/$${level}_$$corner.spef; done && \
-	  for mode in $(HANDOFF_MODES); do cp $2/$$level/mode_sdc/$$level.$$mode.sdc build/handoff/$1/; done \
+	cp $2/views/mie_top.gds $2/views/mie_top.lef build/handoff/$1/
+	for corner in $(HANDOFF_CORNERS); do cp $2/views/mie_top_$$corner.lib build/handoff/$1/; done
+	for folder in $3 $2; do \
+	  level=$$(basename $$folder) && \
+	  cp $$folder/views/$$level.v build/handoff/$1/ && \
+	  for corner in $(HANDOFF_CORNERS); do cp $$folder/views/$$level.spef build/handoff/$1/$${level}_$$corner.spef; done && \
+	  for mode in $(HANDOFF_MODES); do cp $$folder/mode_sdc/$$level.$$mode.sdc build/handoff/$1/; done \
 	  || exit 1; \
 	done
 	python3 scripts/check_sdc_alone.py build/handoff/$1/*.sdc
 	cd build/handoff/$1 && sha256sum * > ../$1.sha256 && ls -l
 endef
 
-.PHONY: handoff handoff-base
-handoff: handoff-base
+# Both revisions in one make: the ECO stages wait for the base stages that
+# they start from (ECO_AFTER_BASE, tools/eco.mk).
+.PHONY: handoff handoff-base handoff-eco
+handoff:
+	$(MAKE) --no-print-directory ECO_AFTER_BASE=1 handoff-base handoff-eco
 
 handoff-base: $(addprefix views-,$(SIGNOFF_LEVELS)) $(addprefix mode_sdc-,$(SIGNOFF_LEVELS))
-	$(call handoff_copy,base,build)
+	$(call handoff_copy,base,build/mie_top,build/mie_slice build/mie_version)
+
+# The version partition is the same layout in both revisions.
+handoff-eco: $(addprefix views-eco-,mie_slice mie_top) $(addprefix mode_sdc-eco-,mie_slice mie_top) \
+  views-mie_version mode_sdc-mie_version
+	$(call handoff_copy,eco,build/eco/mie_top,build/eco/mie_slice build/mie_version)
 
 # The top's supply feed points for sign-off, from its bump pattern (see the
-# Floorplan document, Power grid) and the M9 straps of its final DEF
+# Floorplan document, Power grid) and the M9 straps of its final DEF. The ECO
+# top is the same layout, so both revisions' configurations get them.
 .PHONY: power-sources
 power-sources: final-mie_top
-	python3 scripts/power_sources.py --def build/mie_top/final/mie_top.def --pitch 43.2 --pad 16 --step 4 \
-	  --rail VDD=21.6 --rail VSS=43.2 --config signoff/mie_top.toml
+	for config in mie_top mie_top_eco; do \
+	  python3 scripts/power_sources.py --def build/mie_top/final/mie_top.def --pitch 43.2 --pad 16 --step 4 \
+	    --rail VDD=21.6 --rail VSS=43.2 --config signoff/$$config.toml || exit 1; \
+	done
 
 # Cells of each final layout by origin: synthesis, repair, clock tree and
 # physical-only cells; at the top also the repair cells of each bus
