@@ -105,13 +105,13 @@ size check holds the synthesized netlist under that ceiling.
 Measured size
 ~~~~~~~~~~~~~
 
-The block measures about 164,000 placed cells, counted as sign-off counts
+The block measures about 150,000 placed cells, counted as sign-off counts
 them (every placed cell but taps, end caps and fillers). This is the planned
 size from here on. The estimate of about 117,000 that the plan started from
 left out repair buffers, the clock trees and the port buffers, which add
-40,000 cells, most of them at the top. The table gives the counts of the
-final layouts of the base revision (``make census``, run
-``base-signoff-1``). Setup repair includes the buffers for slew and load,
+26,684 cells to the 123,174 of synthesis. The table gives the counts of
+the final layouts of the base revision (``make census``, run
+``base-signoff-3``). Setup repair includes the buffers for slew and load,
 and port buffers are counted apart.
 
 .. list-table::
@@ -130,33 +130,33 @@ and port buffers are counted apart.
    * - Placed logic
      - 22,533
      - 21,935
-     - 9,385
-     - 121,452
+     - 9,296
+     - 121,363
    * - Setup repair
      - 609
      - 2,363
-     - 18,800
-     - 23,599
+     - 5,388
+     - 10,187
    * - Port buffers
      - 662
      - 691
-     - 1,215
-     - 4,554
+     - 1,564
+     - 4,903
    * - Hold repair
      - 1,193
      - 1,050
-     - 6,561
-     - 12,383
+     - 5,630
+     - 11,452
    * - Clock tree
      - 339
      - 227
-     - 178
-     - 1,761
+     - 234
+     - 1,817
    * - Placed, as sign-off counts
      - 25,370
      - 26,266
-     - 36,139
-     - 163,885
+     - 22,112
+     - 149,858
    * - Taps and end caps
      - 1,471
      - 2,900
@@ -170,13 +170,14 @@ and port buffers are counted apart.
    * - Fillers
      - 32,297
      - 53,456
-     - 101,080
-     - 283,724
+     - 99,761
+     - 282,405
 
 Placed logic is the synthesized netlist after the flow's resizing and
 buffer removal. Port buffers include each level's scan output buffer. The
 spare cells are counted among the placed cells, as sign-off counts them.
-The causes of the top's added cells are recorded in ``runs/top-added-cells.rst``.
+The causes of the top's added cells, and the fix that took about 14,000 of
+them out, are recorded in ``runs/top-added-cells.rst``.
 
 Ring size and rate
 ~~~~~~~~~~~~~~~~~~
