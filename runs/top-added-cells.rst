@@ -163,6 +163,9 @@ margin (``tools/case_ports.tcl``, 35 buffers in 21 nets), and in
    * - Global route overflow
      - 7
      - 2
+   * - SLVT share (``make check-vt-mie_top``)
+     - 23.4%
+     - 9.6%
 
 .. list-table:: Setup, slew and load buffers by bus, before and after
    :header-rows: 1
@@ -188,8 +191,13 @@ margin (``tools/case_ports.tcl``, 35 buffers in 21 nets), and in
 
 The port buffers rose by 349, because with the cure off the repair keeps a
 buffer at each crossbar pin instead of one of its own further in. Hold
-repair fell by 931 cells. The whole sign-off of this layout is run
-``base-signoff-2``.
+repair fell by 931 cells, and with fewer cells to speed up, setup repair
+swapped far fewer cells to SLVT. The clean rebuild of ``base-signoff-3``
+gave this same layout (the same cell counts, cell for cell), and its whole
+sign-off is recorded in ``runs/base-closure.rst``. Setup slack at the slow
+corner is smaller than before (+14.4 ps on ``core_clk`` against +44.5 ps),
+on the result tags from ``u_slice3`` to the merge unit, 200 um along the
+spine.
 
 Tried and dropped
 -----------------
