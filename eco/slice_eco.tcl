@@ -192,8 +192,17 @@ proc same_leaf {first second} {
 
 set spare_registers {}
 set hops_off_leaf 0
+# The database keeps the brackets of register names escaped, as the netlist
+# reader left them, so a new register takes the same form. Unescaped, its
+# name read back from DEF no longer matched the extracted parasitics (80
+# nets without them in sign-off).
+proc register_name {name} {
+  string map [list "\[" "\\\[" "\]" "\\\]"] $name
+}
+
 foreach register $::eco::registers {
   lassign $register name master_name x y spare anchor_name data output
+  set name [register_name $name]
   set anchor [$block findInst $anchor_name]
   if {$anchor eq "NULL"} {
     utl::error FLW 965 "No anchor $anchor_name for $name"
@@ -366,7 +375,7 @@ foreach corner {slow fast} {
     set missed 1
   }
 }
-set new_registers [get_cells [lmap register $::eco::registers {lindex $register 0}]]
+set new_registers [get_cells [lmap register $::eco::registers {register_name [lindex $register 0]}]]
 set new_ends [get_pins -of_objects $new_registers -filter "name == D || name == SI"]
 report_checks -path_delay max -corner slow -to $new_ends -format end -group_path_count 50 > $::env(REPORTS_DIR)/eco_setup.rpt
 report_checks -path_delay min -corner fast -to $new_ends -format end -group_path_count 50 > $::env(REPORTS_DIR)/eco_hold.rpt
