@@ -379,20 +379,28 @@ run east-west on M4, so each SRAM gets its own M5 straps every 2.7 um, joined
 to the M4 pins below and to the M6 straps above.
 
 The top repeats M5 and M6 every 10.8 um in the spine, strip and channels,
-and adds M7 (0.544 um, every 10.8 um), M8 and M9 (1.6 um, every 10.8 um,
+and adds M7 (0.544 um, every 10.8 um), and M8 and M9 (1.6 um, every 5.4 um,
 with 1 um spacing as the spacing table asks for straps of this length). M8
-and M9 were every 21.6 um at first, and the top's first sign-off read 4.6%
-of drop on VDD and 3.3% on VSS, worst at the middle of the version
-partition, which draws 61 mW. Its
-supply pins are on M9. Over each block an M7 strap grid lands on the block's
-M6 pins and joins M8. Vias from M6 to M7 and from M8 to M9 get an explicit cut
-pitch (0.078 and 0.114 um), because the default via arrays break the V6 and
-V8 spacing rules. The static drop is budgeted at 1.0% inside each partition
-and 2.0% at the top, with 5 mW for each 64x256 SRAM and 6 mW for each
-256x128.
+is limited to 2 um of width, so the straps get closer instead of wider. The
+top's supply pins are on M9. Over each block an M7 strap grid lands on the
+block's M6 pins and joins M8. Vias from M6 to M7 and from M8 to M9 get an
+explicit cut pitch (0.078 and 0.114 um), because the default via arrays
+break the V6 and V8 spacing rules. The static drop is budgeted at 1.0%
+inside each partition and 2.0% at the top, with 5 mW for each 64x256 SRAM
+and 6 mW for each 256x128.
+
+M8 and M9 were every 21.6 um at first, and the top's first sign-off read
+4.6% of drop on VDD, worst at the middle of the version partition, which
+draws 61 mW. Every 10.8 um they gave 2.18% (15.3 mV) on VDD once the
+sign-off counted each partition with the power of its own run
+(``base-signoff-3``), and every 5.4 um 1.62% (11.4 mV) on VDD and 1.29% on
+VSS (run ``top-ir-1``). The sign-off draws a partition's current at its
+pins along its middle, so the version partition loads the top's grid at a
+line of nodes, and the drop there is set by the M8 and M9 straps that
+spread it to the bumps.
 
 The top is fed from bumps above its M9 straps. Each rail has its bumps on a
-square grid of 43.2 um, four times the M9 strap pitch, with the first VDD bump
+square grid of 43.2 um, eight times the M9 strap pitch, with the first VDD bump
 21.6 um from the die's south-west corner and the VSS grid offset by half a
 pitch in both directions, so every 21.6 um column of straps has bumps of one
 rail. A pad is 16 um square and feeds the M9 straps of its own rail that

@@ -301,14 +301,14 @@ Supply and bumps
 ----------------
 
 The top's supply pins are its M9 straps, 1.6 um wide, running north to south
-over the core, with the straps of each rail every 10.8 um. M8 carries straps
+over the core, with the straps of each rail every 5.4 um. M8 carries straps
 of the same width and pitch below them. The partitions are fed from the
 top's grid over their own M6 supply pins.
 
 The IR-drop figures of the sign-off assume that the top is fed from bumps
 above its M9 straps in this pattern:
 
-- Each rail has its bumps on a square grid of 43.2 um, four times the M9
+- Each rail has its bumps on a square grid of 43.2 um, eight times the M9
   strap pitch.
 - The first ``VDD`` bump is centred 21.6 um from the die's south-west corner
   in both directions, and the ``VSS`` grid is offset by half a pitch in both
@@ -320,7 +320,8 @@ above its M9 straps in this pattern:
 
 ``make power-sources`` runs ``scripts/power_sources.py`` on the top's routed
 DEF and writes these points into the ``[power]`` block of
-``signoff/mie_top.toml``, where the sign-off's drop analysis starts. A chip
+``signoff/mie_top.toml`` and ``signoff/mie_top_eco.toml``, where the
+sign-off's drop analysis starts. A chip
 that feeds the block more sparsely than this does not get the figures of
 the sign-off. The static drop is limited to 1% inside each partition and 2%
 at the top, 3% in all, and the analysis counts 5 mW for each 64x256 SRAM

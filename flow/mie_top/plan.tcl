@@ -120,5 +120,5 @@ namespace eval ::mie {
   # the version partition, against 2%.
   variable grid_style top
   variable strap_pitch
-  array set strap_pitch {M5 10.8 M6 10.8 M7 10.8 M8 10.8 M9 10.8}
+  array set strap_pitch {M5 10.8 M6 10.8 M7 10.8 M8 5.4 M9 5.4}
 }
