@@ -52,7 +52,7 @@ help:
 SIGNOFF_COMMAND ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_JOBS_mie_top ?= 8
-SIGNOFF_PARALLEL ?= 3
+SIGNOFF_PARALLEL ?= 4
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS := mie_slice mie_version mie_top
 SIGNOFF_ECO_LEVELS := mie_slice_eco mie_top_eco
