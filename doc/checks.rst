@@ -46,8 +46,8 @@ below). Work files go to ``build/checks/``.
      - Clock insertion delay at the slow and fast corners, after the clock
        tree
      - The caps of the Floorplan document (Clock plan): 400 ps in a
-       partition, 550 ps for the top's core and register clocks, 400 ps for
-       the crossbar clock
+       partition, 550 ps for the top's core clock, 690 ps for its register
+       clock, 400 ps for the crossbar clock
    * - ``check-flat-timing``
      - Setup and hold of the top flat, with all five partition copies, in both
        modes at both corners
@@ -141,16 +141,18 @@ fail.
 Clock insertion delay
 ---------------------
 
-``checks/clock_tree.tcl`` reads a level's clock tree database (the routed one,
-else the one after clock tree synthesis), the slow and fast libraries (at the
-top, the partitions' views), the functional SDC and, when given, the extracted
-parasitics of each corner. It reports for every clock the earliest and latest
-arrival at its register clock pins, SRAMs included, and fails where the latest
-exceeds the clock's target. The targets are given per level as ``NAME=PS`` in
-``CHECKS_LATENCY_TARGETS_LEVEL``. The Floorplan document states no insertion
-delay target for any level yet, so every clock fails with "no target is
-stated" until they are derived there. A database without tree buffers fails
-with "no clock tree".
+``checks/clock_tree.tcl`` reads a level's final database, the slow and fast
+libraries (at the top, the partitions' views), the functional SDC and the
+extracted parasitics that sign-off reads, one file for both corners because
+one set of RC rules serves them. It takes the SDC's 5% derates off again,
+so the figures are the tree's own. It reports for every clock the earliest
+and latest arrival at its register clock pins, SRAMs included, and the skew
+of its worst launch and capture pair (clock gates included, without the
+uncertainty), at the slow and the fast corner, and fails where the latest
+arrival exceeds the clock's cap. The caps are given per level as
+``NAME=PS`` in ``CHECKS_LATENCY_TARGETS_LEVEL``. A clock without a cap
+fails with "no target is stated", a database without tree buffers with "no
+clock tree", and a missing parasitics file fails too.
 
 Skew within a level and the skew of the port registers are sign-off's
 (``clocks``), and are not checked here. Skew across the levels shows in the
@@ -221,13 +223,25 @@ passes only if every check fails on its input with the expected line.
    * - ``clocks``
      - Copy of the slice's placed database
      - ``FAIL: mie_slice: no clock tree in placed.odb``
+   * - ``clock_parasitics``
+     - The slice's extracted parasitics with every capacitance twenty times
+       too large
+     - ``FAIL: mie_slice: core_clk at slow: insertion delay 888.8 to 1408.1
+       ps, skew 793.3 ps, target 400 ps``
    * - ``flat_timing``
      - Synthesized netlists with no parasitics
      - ``FAIL: flat func slow: no routed layout to time yet, missing ...``
+   * - ``gds_stamps``
+     - The slice's GDS cut after 100,000 bytes, for the script that sets
+       the GDS time stamps
+     - ``FAIL gds_stamps: ...: not a GDSII stream: record at byte 99958 has
+       length 44``
+   * - ``sdc_alone``
+     - The slice's functional SDC, which sources other files, for the
+       hand-off's SDC check
+     - ``FAIL ...mie_slice.func.sdc: does not stand alone, 4 lines: ...``
 
-The cases for the clock and flat timing checks only show that a missing tree
-or missing parasitics fail. Their measuring part has run only on databases
-without extracted parasitics so far.
+The flat timing case only shows that missing parasitics fail.
 
 Results
 -------

@@ -109,9 +109,9 @@ The block measures about 150,000 placed cells, counted as sign-off counts
 them (every placed cell but taps, end caps and fillers). This is the planned
 size from here on. The estimate of about 117,000 that the plan started from
 left out repair buffers, the clock trees and the port buffers, which add
-26,684 cells to the 123,174 of synthesis. The table gives the counts of
+26,599 cells to the 123,174 of synthesis. The table gives the counts of
 the final layouts of the base revision (``make census``, run
-``base-signoff-3``). Setup repair includes the buffers for slew and load,
+``signoff-5``). Setup repair includes the buffers for slew and load,
 and port buffers are counted apart.
 
 .. list-table::
@@ -130,33 +130,33 @@ and port buffers are counted apart.
    * - Placed logic
      - 22,533
      - 21,935
-     - 9,296
-     - 121,363
+     - 9,234
+     - 121,301
    * - Setup repair
      - 609
      - 2,363
-     - 5,388
-     - 10,187
+     - 5,294
+     - 10,093
    * - Port buffers
      - 662
      - 691
-     - 1,564
-     - 4,903
+     - 1,566
+     - 4,905
    * - Hold repair
      - 1,193
      - 1,050
-     - 5,630
-     - 11,452
+     - 5,698
+     - 11,520
    * - Clock tree
      - 339
      - 227
-     - 234
-     - 1,817
+     - 235
+     - 1,818
    * - Placed, as sign-off counts
      - 25,370
      - 26,266
-     - 22,112
-     - 149,858
+     - 22,027
+     - 149,773
    * - Taps and end caps
      - 1,471
      - 2,900
@@ -170,8 +170,8 @@ and port buffers are counted apart.
    * - Fillers
      - 32,297
      - 53,456
-     - 99,761
-     - 282,405
+     - 99,342
+     - 281,986
 
 Placed logic is the synthesized netlist after the flow's resizing and
 buffer removal. Port buffers include each level's scan output buffer. The

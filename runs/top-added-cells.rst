@@ -193,8 +193,10 @@ The port buffers rose by 349, because with the cure off the repair keeps a
 buffer at each crossbar pin instead of one of its own further in. Hold
 repair fell by 931 cells, and with fewer cells to speed up, setup repair
 swapped far fewer cells to SLVT. The clean rebuild of ``base-signoff-3``
-gave this same layout (the same cell counts, cell for cell), and its whole
-sign-off is recorded in ``runs/base-closure.rst``. Setup slack at the slow
+gave this same layout (the same cell counts). The closure run
+``signoff-5`` has M8 and M9 straps twice as dense, for the drop at the
+version partition, which moved the route a little: its top has 22,027
+placed cells and an SLVT share of 7.9% (``runs/base-closure.rst``). Setup slack at the slow
 corner is smaller than before (+14.4 ps on ``core_clk`` against +44.5 ps),
 on the result tags from ``u_slice3`` to the merge unit, 200 um along the
 spine.
