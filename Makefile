@@ -27,7 +27,7 @@ help:
 	@echo "  make final-LEVEL          final database, DEF, GDS and netlist under build/LEVEL/final"
 	@echo "  make early-LEVEL          early sign-off of a placed level"
 	@echo "  make views-LEVEL          hand-off views under build/LEVEL/views: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC"
-	@echo "  make signoff              every level of both revisions to GDS, the sign-off command on each (partitions first), then make checks"
+	@echo "  make signoff              every level of both revisions to GDS, the sign-off command on each (partitions first), then make checks and checks-eco"
 	@echo "  make signoff-NAME         the sign-off command on one level, LEVEL or LEVEL_eco, into build/signoff/NAME"
 	@echo "  make power-sources        the top's supply feed points in its sign-off configuration"
 	@echo "  make layout-images        pictures of the final layouts under doc/images"
@@ -39,16 +39,17 @@ help:
 	@echo "Testbench: make bench (Verilator and four-state), make model-test, make vectors"
 	@echo "Protocol models: make model (outside CI)"
 	@echo "Own checks (scan shift, reset from X, SLVT, utilization, channels, clocks, flat timing): make checks"
+	@echo "The same checks on the ECO revision's levels, where the ECO changes them: make checks-eco"
 	@echo "The same checks on bad inputs, each of which must fail: make test-checks"
 	@echo "Checks of every landing: make ci"
 
 # Whole sign-off: every level of both revisions from the committed files to
 # GDS and its hand-off views, then the sign-off command on each, each into
-# its own folder build/signoff/NAME, and then the project's own checks, which
-# read those folders. The partitions are judged while the tops are built, and
-# each top only after its partitions, on the same GDS files, since its levels
-# check compares them with the partitions' reports. Every run goes on even if
-# another fails.
+# its own folder build/signoff/NAME, and then the project's own checks of
+# each revision, which read those folders. The partitions are judged while
+# the tops are built, and each top only after its partitions, on the same GDS
+# files, since its levels check compares them with the partitions' reports.
+# Every run goes on even if another fails.
 SIGNOFF_COMMAND ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_JOBS_mie_top ?= 8
@@ -69,6 +70,7 @@ signoff:
 	  echo "== $$level"; ( $(call SIGNOFF_SUMMARY,$$level) ) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k checks-eco || status=1; \
 	exit $$status
 
 $(addprefix signoff-,$(SIGNOFF_RUNS)): signoff-%: build/signoff/%.status

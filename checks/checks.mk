@@ -1,6 +1,7 @@
 # Own checks of the levels, beside sign-off's: scan shift, reset from X,
 # threshold voltages, utilization, channels, clock insertion delay and flat
-# timing. Each prints a PASS or FAIL line per item and fails on any FAIL.
+# timing, on the base revision and on the ECO's. Each prints a PASS or FAIL
+# line per item and fails on any FAIL.
 
 CHECKS_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CHECKS_ROOT := $(abspath $(CHECKS_DIR)/..)
@@ -76,9 +77,12 @@ checks_reset_x = mkdir -p $2 && \
     ls $(CHECKS_ROOT)/sim/models/*.v && echo $(CHECKS_DIR)/reset_x_bench.sv; } > $2/files.f && \
   { $(call CHECKS_SIMULATE,$2/files.f,reset_x_bench,$2/simulation.log); $(call checks_verdict,reset-x,$2/simulation.log); }
 
+# folder that holds rtl/, empty for the project's own
+CHECKS_RTL_ROOT ?=
+
 check-reset-x:
 	@rm -rf $(CHECKS_WORK)/reset_x
-	@$(call checks_reset_x,,$(CHECKS_WORK)/reset_x)
+	@$(call checks_reset_x,$(CHECKS_RTL_ROOT),$(CHECKS_WORK)/reset_x)
 
 # threshold voltages, utilization and channels
 CHECKS_SLVT_LIMIT = 32
@@ -148,6 +152,31 @@ check-flat-timing:
 	    $(CHECKS_WORK)/flat/$(mode)_$(corner)) ) || status=1;)) \
 	exit $$status
 
+# ECO revision
+# A folder of links lays out the ECO slice and top, the base's version
+# partition, the patched RTL and the ECO sign-off runs as a build root, and
+# the checks above run on it unchanged. Links are made even to missing
+# targets, so that a missing ECO file fails in the check that reads it.
+CHECKS_ECO_ROOT ?= $(CHECKS_BUILD_ROOT)/eco/levels
+CHECKS_ECO_ITEMS := check-scan-mie_slice check-scan-mie_top check-reset-x check-vt-mie_slice \
+  check-clocks-mie_slice check-flat-timing
+
+# $1 build root that holds both revisions, $2 link folder
+checks_eco_levels = rm -rf $2 && mkdir -p $2/signoff && \
+  ln -s $1/eco/mie_slice $2/mie_slice && ln -s $1/eco/mie_top $2/mie_top && \
+  ln -s $1/mie_version $2/mie_version && ln -s $1/eco/rtl $2/rtl && \
+  ln -s $1/signoff/mie_slice_eco $2/signoff/mie_slice && ln -s $1/signoff/mie_top_eco $2/signoff/mie_top && \
+  ln -s $1/signoff/mie_version $2/signoff/mie_version
+
+# settings of a make that runs the checks on a link folder $1
+checks_eco_settings = --no-print-directory CHECKS_BUILD_ROOT=$1 CHECKS_RTL_ROOT=$1
+
+.PHONY: checks-eco
+checks-eco:
+	@$(call checks_eco_levels,$(CHECKS_BUILD_ROOT),$(CHECKS_ECO_ROOT))
+	@echo "ECO revision, levels linked in $(CHECKS_ECO_ROOT)"
+	@$(MAKE) $(call checks_eco_settings,$(CHECKS_ECO_ROOT)) $(CHECKS_ECO_ITEMS)
+
 # bad inputs: each case's check must fail, and with the FAIL line named
 CHECKS_CASE = $(CHECKS_WORK)/tests/$1
 
@@ -159,7 +188,8 @@ checks_expect_failure = if ( $3 ) > $(call CHECKS_CASE,$1)/check.log 2>&1; then 
     echo "case $1: the check failed, but not with '$2'"; exit 1; fi; \
   echo "case $1: the check rejected the bad input, as it must"
 
-CHECKS_TEST_CASES := scan_cut scan_short reset_x vt util channels clocks clock_parasitics flat_timing gds_stamps sdc_alone
+CHECKS_TEST_CASES := scan_cut scan_short reset_x vt util channels clocks clock_parasitics flat_timing eco_levels \
+  gds_stamps sdc_alone
 .PHONY: test-checks $(addprefix test-check-,$(CHECKS_TEST_CASES))
 test-checks: $(addprefix test-check-,$(CHECKS_TEST_CASES))
 
@@ -233,6 +263,15 @@ test-check-flat_timing:
 	@$(call checks_expect_failure,flat_timing,no routed layout to time yet, \
 	  $(call checks_flat,func,slow,$$(cat $(call CHECKS_CASE,flat_timing)/netlists.txt), \
 	    $$(cat $(call CHECKS_CASE,flat_timing)/parasitics.txt),$(call CHECKS_CASE,flat_timing)/run))
+
+# A build root whose ECO slice sign-off run has lost its netlist: the ECO
+# revision's flat timing must miss exactly that file.
+test-check-eco_levels:
+	@$(call checks_case_folder,eco_levels)
+	@sh $(CHECKS_CASES)/checks_eco_levels/make_case.sh $(CHECKS_BUILD_ROOT) $(call CHECKS_CASE,eco_levels)/build
+	@$(call checks_eco_levels,$(call CHECKS_CASE,eco_levels)/build,$(call CHECKS_CASE,eco_levels)/levels)
+	@$(call checks_expect_failure,eco_levels,missing [^ ]*/levels/signoff/mie_slice/layout/final.v$$, \
+	  $(MAKE) $(call checks_eco_settings,$(call CHECKS_CASE,eco_levels)/levels) check-flat-timing)
 
 # The GDS stamp setter must refuse a stream cut short, rather than write it.
 test-check-gds_stamps:

@@ -74,7 +74,8 @@ def trace_chain(design, driver, loads, scan_in, scan_out):
 
     def next_stage(net):
         # QN also feeds functional logic, so search behind buffers and
-        # inverters for the one scan input or the port
+        # inverters (repair may use a clock inverter) for the one scan input
+        # or the port
         frontier = [(net, 0)]
         for _ in range(24):
             found = [(name, inverted) for item, inverted in frontier for name, master, pin in loads.get(item, [])
@@ -82,9 +83,9 @@ def trace_chain(design, driver, loads, scan_in, scan_out):
             found += [(None, inverted) for item, inverted in frontier if item == out_net]
             if found:
                 return found
-            frontier = [(design.instances[name][1]["Y"][0], inverted + master.startswith("INV"))
+            frontier = [(design.instances[name][1]["Y"][0], inverted + master.startswith(("INV", "CKINV")))
                         for item, inverted in frontier for name, master, pin in loads.get(item, [])
-                        if pin == "A" and re.match(r"^(BUF|HB|INV)", master)]
+                        if pin == "A" and re.match(r"^(BUF|HB|INV|CKINV)", master)]
         return []
 
     net = scan_in

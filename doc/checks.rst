@@ -15,8 +15,10 @@ Each check is a make target in ``checks/checks.mk``. It prints one ``PASS`` or
 ``FAIL`` line per item and exits non-zero on any ``FAIL``. A check that can't
 run fails as well: a missing file or tool, a crash, an unread log or a log
 without a result all end in a ``FAIL`` line, never in a pass. ``make checks``
-runs them all, and ``make test-checks`` runs each check on its bad input (see
-below). Work files go to ``build/checks/``.
+runs them all, ``make checks-eco`` runs those that the ECO can change on the
+ECO revision (see ECO revision below), and ``make test-checks`` runs each
+check on its bad input (see Bad inputs below). Work files go to
+``build/checks/``.
 
 .. list-table::
    :header-rows: 1
@@ -182,13 +184,103 @@ final netlist and parasitics exist, and then ``make check-flat-timing``. Until
 the layouts are routed it fails with "no routed layout to time yet" and the
 list of missing files.
 
+ECO revision
+------------
+
+The ECO changes the slice alone. The ECO slice is built under
+``build/eco/mie_slice``, and the ECO top under ``build/eco/mie_top`` is the
+base top's layout with the ECO slice's views in place of the base one's. The
+version partition is the base's in both revisions. ``make checks-eco`` makes
+a folder of links, ``build/eco/levels``, that the checks above read as a build
+root, and then runs them there with ``CHECKS_BUILD_ROOT`` and
+``CHECKS_RTL_ROOT`` set to that folder. Their work files go to
+``build/eco/levels/checks/``.
+
+.. list-table:: Links in ``build/eco/levels``
+   :header-rows: 1
+
+   * - Link
+     - Target
+   * - ``mie_slice``
+     - ``build/eco/mie_slice``
+   * - ``mie_top``
+     - ``build/eco/mie_top``
+   * - ``mie_version``
+     - ``build/mie_version``
+   * - ``rtl``
+     - ``build/eco/rtl`` (the patched RTL)
+   * - ``signoff/mie_slice``
+     - ``build/signoff/mie_slice_eco``
+   * - ``signoff/mie_top``
+     - ``build/signoff/mie_top_eco``
+   * - ``signoff/mie_version``
+     - ``build/signoff/mie_version``
+
+These checks run on the ECO revision:
+
+* ``check-scan-mie_slice`` and ``check-scan-mie_top`` on the netlists written
+  from the final databases of the ECO slice and the ECO top. At the top, the
+  partition ports come from the ECO slice's synthesized netlist.
+* ``check-reset-x`` on the files that ``design.json`` lists, taken from the
+  patched RTL.
+* ``check-vt-mie_slice`` on the ECO slice's final DEF.
+* ``check-clocks-mie_slice`` on the ECO slice's final database and its
+  extracted parasitics (``6_final.spef``).
+* ``check-flat-timing`` on the final netlist and parasitics of the ECO top's
+  sign-off run, with those of the ECO slice's run in each of the four slice
+  copies and those of the version partition's run in ``u_version``.
+
+Utilization and channels belong to the floorplan, which the ECO leaves as it
+is, and the top's SLVT share and clock tree are those of the base top's
+layout, so these are not repeated. The links are made whether or not their
+targets exist, so a missing ECO file fails in the check that reads it, and no
+check falls back on a file of the base revision. ``make signoff`` runs
+``make checks-eco`` after ``make checks``.
+
+We ran ``make checks-eco`` as a trial on a copy of the build tree, not in a
+sign-off run. The ECO slice and top were those that ``make eco-mie_slice`` and
+``make eco-mie_top`` build. The copy held no sign-off outputs at first, and
+flat timing failed with "no routed layout to time yet", naming the six
+missing files. For the second pass, the netlists and parasitics came from
+sign-off runs of the slack check alone (``--only slack``) on the ECO slice,
+the version partition and the ECO top.
+
+.. list-table:: Trial of ``make checks-eco``
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, ``mie_slice``
+     - PASS, one chain of 6,481 flops
+   * - Scan shift, ``mie_top``
+     - PASS for chains 5 and 6 (2,984 and 255 flops); FAIL for chain 7
+       (see below)
+   * - Reset from X
+     - PASS, all nine control outputs known
+   * - SLVT share, ``mie_slice``
+     - PASS, 0.3% of 25,509 cells
+   * - Clock insertion delay, ``mie_slice``
+     - PASS, 207.2 to 285.4 ps at the slow corner and 114.6 to 154.2 ps at
+       the fast corner (cap 400)
+   * - Flat timing, func
+     - PASS, setup +18.5 ps at SS, hold +13.0 ps at FF
+   * - Flat timing, shift
+     - PASS, setup +836.0 ps at SS, hold +13.0 ps at FF
+
+Chain 7 of the top shifts its 578 flops in simulation, but the netlist trace
+stops at ``scan_in[7]``. Repair put a clock inverter (``CKINVDCx20``) behind
+that port, and the trace in ``checks/scan_chains.py`` follows only ``BUF``,
+``HB`` and ``INV`` cells. The ECO top is the base top's layout, and the base
+top fails the same way on the trial build.
+
 Bad inputs
 ----------
 
 Each check was seen to fail on a bad input, on the same builds as the
-results below. The inputs are made afresh by
-the generators in ``tests/cases/checks_NAME/``, and ``make test-checks``
-passes only if every check fails on its input with the expected line.
+results below, and the ``eco_levels`` case on the ECO trial build. The inputs
+are made afresh by the generators in ``tests/cases/checks_NAME/``, and
+``make test-checks`` passes only if every check fails on its input with the
+expected line.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +323,11 @@ passes only if every check fails on its input with the expected line.
    * - ``flat_timing``
      - Synthesized netlists with no parasitics
      - ``FAIL: flat func slow: no routed layout to time yet, missing ...``
+   * - ``eco_levels``
+     - Build root whose ECO slice sign-off run has lost its netlist, for the
+       ECO revision's flat timing
+     - ``FAIL: flat func slow: no routed layout to time yet, missing
+       .../eco_levels/levels/signoff/mie_slice/layout/final.v``
    * - ``gds_stamps``
      - The slice's GDS cut after 100,000 bytes, for the script that sets
        the GDS time stamps
@@ -242,6 +339,13 @@ passes only if every check fails on its input with the expected line.
      - ``FAIL ...mie_slice.func.sdc: does not stand alone, 4 lines: ...``
 
 The flat timing case only shows that missing parasitics fail.
+
+On the ECO revision the checks run exactly the same recipes and scripts as on
+the base revision, on other files, so the cases above stand for them too. The
+patched RTL reaches the reset check through the same ``--root`` option of
+``checks/rtl_files.py`` that the ``reset_x`` case uses. Only the link folder
+is new, and the ``eco_levels`` case shows that a missing ECO file fails
+and is named by its place in the link folder.
 
 Results
 -------
