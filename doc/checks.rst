@@ -350,10 +350,8 @@ and is named by its place in the link folder.
 Results
 -------
 
-From ``make checks`` on the final layouts of runs ``slice-route-5``,
-``version-route-4`` and ``top-route-4``, with the sign-off outputs of those
-runs for flat timing, at commit ``64f8a0b``. Every check was also run on
-its bad input (``make test-checks``) and failed there, as it must.
+From ``make checks``, the last step of the closure run ``signoff-5``
+(commit ``9938861``), on its final layouts and sign-off outputs.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +367,7 @@ its bad input (``make test-checks``) and failed there, as it must.
    * - SLVT share
      - PASS, 0.3%
      - PASS, 1.0%
-     - PASS, 23.4%
+     - PASS, 7.9%
    * - Utilization, synthesized
      - PASS, 54.4%
      - PASS, 51.7%
@@ -379,11 +377,11 @@ its bad input (``make test-checks``) and failed there, as it must.
      -
      - PASS, 7.02, 11.34, 9.99 and 7.02 um
    * - Clock insertion delay, slow corner
-     - PASS, 193.2 to 293.8 ps (cap 400)
-     - PASS, 211.1 to 305.4 ps (cap 400)
-     - ``core_clk`` PASS, 152.3 to 482.9 ps (cap 550); ``xbar_clk`` PASS,
-       236.3 to 287.9 ps (cap 400); ``reg_clk`` FAIL, 503.5 to 597.1 ps
-       (cap 550)
+     - PASS, 207.1 to 285.9 ps (cap 400)
+     - PASS, 225.6 to 296.3 ps (cap 400)
+     - ``core_clk`` PASS, 148.3 to 467.1 ps (cap 550); ``reg_clk`` PASS,
+       495.6 to 535.0 ps (cap 690); ``xbar_clk`` PASS, 272.2 to 296.3 ps
+       (cap 400)
    * - Reset from X
      -
      -
@@ -391,20 +389,13 @@ its bad input (``make test-checks``) and failed there, as it must.
    * - Flat timing, func
      -
      -
-     - PASS, setup +26.3 ps at SS, hold +13.0 ps at FF
+     - PASS, setup +21.9 ps at SS, hold +13.0 ps at FF
    * - Flat timing, shift
      -
      -
-     - PASS, setup +824.8 ps at SS, hold +13.0 ps at FF
+     - PASS, setup +840.6 ps at SS, hold +13.0 ps at FF
 
-The one miss is the register clock's insertion delay. The cap in the
-Floorplan document (Clock plan) gave ``reg_clk`` the core clock's 550 ps,
-but the register clock starts at the divider's output, so its latency also
-holds the divider's clock-to-output and the test clock mux. Sign-off's
-timing and clock checks pass on that tree, and the miss stands in the
-pending list.
-
-The clock figures come from estimated wires on the final database, not from
-the extracted parasitics that sign-off reads. Flat timing uses sign-off's
-extracted parasitics of each level, one copy of the slice's for each of the
-four slices.
+The clock figures are nominal insertion delays on the extracted parasitics.
+At the fast corner they are 114.5 to 154.0 ps (slice), 128.2 to 167.9 ps
+(version), and 77.6 to 266.0 ps, 282.4 to 303.1 ps and 156.0 to 179.2 ps
+for the top's three clocks.

@@ -53,3 +53,16 @@ top-noise-2,mie_top,sign-off (placement electrical slack routing clocks),0.014,0
 base-signoff-1,mie_slice,sign-off (whole run; SIGNOFF PASS),0.065,0.000,0.011,not recorded,0,4637
 base-signoff-1,mie_version,sign-off (whole run; SIGNOFF PASS),0.041,0.000,0.012,not recorded,0,3866
 base-signoff-1,mie_top,sign-off (stopped in its run for the top-noise layout),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+base-signoff-2,mie_top,sign-off (stopped before drc; design failed on 13 bench runs),0.014,0.000,0.014,2,not run,2870
+base-signoff-3,mie_slice,sign-off (whole run; SIGNOFF PASS),0.065,0.000,0.011,not recorded,0,4637
+base-signoff-3,mie_version,sign-off (whole run; SIGNOFF PASS),0.041,0.000,0.012,not recorded,0,3866
+base-signoff-3,mie_top,sign-off (ir failed at 2.18% on VDD; stopped in drc),0.014,0.000,0.014,2,not run,2870
+top-ir-1,mie_top,sign-off (power and ir; M8 and M9 every 5.4 um; 1.62% VDD),0.013,0.000,0.011,not recorded,not run,not recorded
+signoff-4,all,build (stopped after ten minutes; make job slots),not timed,not timed,not timed,not run,not run,not recorded
+signoff-5,mie_slice,sign-off (whole run; SIGNOFF PASS),0.065,0.000,0.011,not recorded,0,4637
+signoff-5,mie_version,sign-off (whole run; SIGNOFF PASS),0.041,0.000,0.012,not recorded,0,3866
+signoff-5,mie_top,sign-off (whole run; SIGNOFF PASS),0.013,0.000,0.011,not recorded,0,2901
+eco-slice-1,mie_slice_eco,sign-off (parasitics failed on unescaped names; stopped),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+eco-slice-2,mie_slice_eco,sign-off (whole run; all passed but record: no row yet),0.063,0.000,0.011,not recorded,0,4658
+signoff-5,mie_slice_eco,sign-off (whole run; SIGNOFF PASS),0.063,0.000,0.011,not recorded,0,4658
+signoff-5,mie_top_eco,sign-off (stopped before drc; 26 checks passed),0.013,0.000,0.011,not recorded,not run,not recorded

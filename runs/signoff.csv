@@ -13,21 +13,36 @@ mie_slice,setup_slack_ns,0.064791
 mie_slice,synth_cells,22601
 mie_slice,timed_endpoints,20150
 mie_slice,wire_length_um,243178
+mie_slice-eco,bench_hit_latency_cycles,33
+mie_slice-eco,bench_sectors_per_kcycle,1000
+mie_slice-eco,cell_area_um2,4658.05
+mie_slice-eco,core_area_um2,10965.3
+mie_slice-eco,die_area_um2,11477.4
+mie_slice-eco,eco_cells,142
+mie_slice-eco,excepted_endpoints,6481
+mie_slice-eco,exceptions,4
+mie_slice-eco,hold_slack_ns,0.010653
+mie_slice-eco,period_ns,1
+mie_slice-eco,power_mw,16.8321
+mie_slice-eco,setup_slack_ns,0.062886
+mie_slice-eco,synth_cells,22090
+mie_slice-eco,timed_endpoints,20225
+mie_slice-eco,wire_length_um,246504
 mie_top,bench_hit_latency_cycles,33
 mie_top,bench_sectors_per_kcycle,1000
-mie_top,cell_area_um2,4252.72
+mie_top,cell_area_um2,2900.72
 mie_top,core_area_um2,101549
 mie_top,die_area_um2,103030
 mie_top,excepted_endpoints,3834
 mie_top,exceptions,9
-mie_top,hold_slack_ns,0.019221
+mie_top,hold_slack_ns,0.01053
 mie_top,max_delays_ns,1
 mie_top,period_ns,1
-mie_top,power_mw,16.5422
-mie_top,setup_slack_ns,0.026411
+mie_top,power_mw,131.48
+mie_top,setup_slack_ns,0.013071
 mie_top,synth_cells,9770
 mie_top,timed_endpoints,18478
-mie_top,wire_length_um,686931
+mie_top,wire_length_um,633623
 mie_version,bench_hit_latency_cycles,33
 mie_version,bench_sectors_per_kcycle,1000
 mie_version,cell_area_um2,3865.61

@@ -1,0 +1,86 @@
+ECO revision
+============
+
+The ECO revision adds the scrubbed-read rule (specification, ECO revision)
+to the frozen design. Its RTL and testbench changes are patches in
+``eco/``, which make applies to copies (``build/eco/rtl``,
+``build/eco/tb``). The slice's layout change is a scripted stage on the base
+revision's final slice database (``make eco-mie_slice``), and the ECO top is
+the base top's layout with the ECO slice merged in (``make eco-mie_top``).
+
+The slice stage
+---------------
+
+``eco/slice_patch.py`` compares the base's final netlist with the
+resynthesized patched slice and writes the patch: 25 new registers under
+their synthesis names, the zero detects and the one-bit prefetch mux, and
+one pin of the finish compare, which now takes ``~expected_read |
+expected_scrub``. Where the base already has a net of the same function, the
+patch reuses it, so the sector's data bits and the slot decode are taken
+from the existing registers. A random simulation of the patched base
+against the ECO netlist checks every register's next state before any
+layout work.
+
+``eco/slice_eco.tcl`` places each new cell where its connections pull it,
+uses six spare cells (two spare flops become registers), puts each new
+flop on the clock leaf and ``scan_en`` net of a register of the same clock
+gate and into the scan chain beside it, clears fill only around the new
+cells, routes the 603 touched nets again and refills.
+
+.. list-table:: ECO slice, run ``signoff-5``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells added (sign-off's frozen check)
+     - 142
+   * - Cells moved
+     - 0
+   * - Cells added plus moved (goal at most 300)
+     - 142
+   * - Router markers after the stage
+     - 0
+   * - Setup slack at SS, hold slack at FF (sign-off)
+     - +62.9 ps, +10.7 ps (base +64.8 ps, +10.7 ps)
+   * - Static drop
+     - 0.26%
+   * - Mutants caught
+     - 26 of 30, 19 of 20 in control logic
+   * - Verdict
+     - SIGNOFF PASS
+
+The first run of this configuration (``eco-slice-1``, outside a clean
+build) failed on parasitics, with 80 nets of the new registers
+unannotated, and was stopped. The script had named the new registers with plain
+brackets, while the database keeps the brackets of such names escaped, so
+the names read back from DEF did not match the extracted parasitics. The
+script now escapes them (``register_name``). The ECO's final netlist of
+``signoff-5`` is proved equal to the patched RTL by ``make
+eqcheck-final-eco-mie_slice`` (exit 0, excerpt in
+``tools/logs/eco-eqcheck.txt``), and sign-off's equiv and rtl checks pass. After the fix, a whole run on
+that build (``eco-slice-2``) passed every check but record, which asks for
+a row in ``runs/signoff.csv`` that only a run with ``--record`` writes, as
+``signoff-5`` then did.
+On two bad netlists (the base's, and the ECO's with the compare change
+undone) the same target ended without an answer, which fails it.
+
+The top
+-------
+
+The ECO top's configuration freezes the whole top against the base top's
+routed database before fill (``build/eco/mie_top/start``), because the
+sign-off refuses a start that is the final layout itself, and the ECO top's
+final layout is the base's unchanged. Its frozen check passed 24 of 24
+items with no cell added, removed, resized or moved and no net rerouted.
+
+In ``signoff-5`` the ECO top passed 26 checks, among them frozen, equiv,
+rtl, bench, coverage, slack (setup +12.9 ps on ``core_clk``, +32.8 ps on
+``xbar_clk``, +260.2 ps on ``reg_clk`` at SS; hold +16.4 ps at FF), ir
+(1.63% on VDD, 1.29% on VSS), lvs and gatesim. Its run was stopped before
+its drc, mutants, levels and goals checks: with four jobs beside the base
+top's run its DRC went at about 14 of 217 windows in ten minutes and would
+have ended after this session's time. The ECO top is therefore not signed
+off, and neither revision has had its release run.
+
+The version partition is one layout in both revisions: its base run serves
+both, and the ECO top's levels check reads it.
