@@ -164,4 +164,4 @@ Not run or open
 - The own checks of the ECO revision (``make checks-eco``) were added after
   ``signoff-5`` and have run only on a trial build.
 - ``make handoff`` was run on the ``signoff-5`` build after the run, not as
-  part of it.
+  part of it: 23 files per revision, every SDC standing alone.

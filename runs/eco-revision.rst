@@ -84,3 +84,12 @@ off, and neither revision has had its release run.
 
 The version partition is one layout in both revisions: its base run serves
 both, and the ECO top's levels check reads it.
+
+Hand-off
+--------
+
+``make handoff`` on the ``signoff-5`` build wrote 23 files for each
+revision, and all twelve SDC files stand alone (``scripts/check_sdc_alone.py``).
+Between the revisions only the slice's netlist, parasitics and SDC files and
+the top's GDS and Liberty models differ, by their SHA-256 lists; the LEF and
+every pin are the same.
