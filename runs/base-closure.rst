@@ -153,9 +153,8 @@ PASS lines, no FAIL):
 - flat timing: func setup +21.9 ps at SS and hold +13.0 ps at FF, shift
   +840.6 ps and +13.0 ps.
 
-``make test-checks`` was not run again on this build. Each check's bad
-input was seen to fail when the check was written or changed (Own checks,
-Bad inputs).
+``make test-checks`` on the same build, after the run at commit
+``9b8dd07``, saw every one of its twelve cases rejected, as it must.
 
 Not run or open
 ---------------
