@@ -49,10 +49,13 @@ help:
 # each revision, which read those folders. The partitions are judged while
 # the tops are built, and each top only after its partitions, on the same GDS
 # files, since its levels check compares them with the partitions' reports.
-# Every run goes on even if another fails.
+# Every run goes on even if another fails. The two tops are judged side by
+# side, with 8 and 6 cores, since the deck's windows are most of their time.
+# SIGNOFF_ARGS='--release --record' makes the runs the release's.
 SIGNOFF_COMMAND ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_JOBS_mie_top ?= 8
+SIGNOFF_JOBS_mie_top_eco ?= 6
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS := mie_slice mie_version mie_top
