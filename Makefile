@@ -28,6 +28,7 @@ help:
 	@echo "  make early-LEVEL          early sign-off of a placed level"
 	@echo "  make views-LEVEL          hand-off views under build/LEVEL/views: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC"
 	@echo "  make signoff              every level of both revisions to GDS, the sign-off command on each (partitions first), then make checks and checks-eco"
+	@echo "  make release              after make signoff: the sign-off command's release run of each configuration, into build/signoff-release/NAME"
 	@echo "  make signoff-NAME         the sign-off command on one level, LEVEL or LEVEL_eco, into build/signoff/NAME"
 	@echo "  make power-sources        the top's supply feed points in its sign-off configuration"
 	@echo "  make layout-images        pictures of the final layouts under doc/images"
@@ -51,7 +52,7 @@ help:
 # files, since its levels check compares them with the partitions' reports.
 # Every run goes on even if another fails. The two tops are judged side by
 # side, with 8 and 6 cores, since the deck's windows are most of their time.
-# SIGNOFF_ARGS='--release --record' makes the runs the release's.
+# SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_COMMAND ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_JOBS_mie_top ?= 8
@@ -99,6 +100,33 @@ build/signoff/mie_top.status: build/signoff/mie_slice.status build/signoff/mie_v
 build/signoff/mie_slice_eco.status: final-mie_slice
 build/signoff/mie_top_eco.status: build/signoff/mie_slice_eco.status build/signoff/mie_version.status final-mie_top
 endif
+
+# Release runs: the sign-off command with its release bars on each
+# configuration, on the build and the records of a finished make signoff,
+# each into build/signoff-release/NAME. A release run compares its figures
+# with the rows of runs/signoff.csv, so it cannot record them itself, and the
+# tops' levels checks read the partitions' runs under build/signoff.
+RELEASE_JOBS ?= 4
+RELEASE_JOBS_mie_top ?= 8
+RELEASE_JOBS_mie_top_eco ?= 6
+RELEASE_STATUS := $(foreach run,$(SIGNOFF_RUNS),build/signoff-release/$(run).status)
+
+.PHONY: release
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(RELEASE_STATUS) || status=1; \
+	for run in $(SIGNOFF_RUNS); do \
+	  echo "== $$run"; grep -E "^(PASS|FAIL|OPEN|ERROR) |^ +fail|^SIGNOFF" build/signoff-release/$$run.log || status=1; \
+	  [ "$$(cat build/signoff-release/$$run.status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+$(RELEASE_STATUS): build/signoff-release/%.status: FORCE
+	@mkdir -p build/signoff-release && rm -f $@
+	@echo "release: $* started $$(date -u +%H:%M:%S)"
+	@$(SIGNOFF_COMMAND) run signoff/$*.toml -j $(or $(RELEASE_JOBS_$*),$(RELEASE_JOBS)) --release \
+	  --out build/signoff-release/$* > build/signoff-release/$*.log 2>&1; echo $$? > $@
+	@echo "release: $* ended $$(date -u +%H:%M:%S): $$(tail -1 build/signoff-release/$*.log)"
 
 # Views that chip integration takes, for each revision, under
 # build/handoff/REVISION: the top's merged GDS, LEF and Liberty at SS, TT
