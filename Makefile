@@ -32,6 +32,7 @@ help:
 	@echo "  make signoff-NAME         the sign-off command on one level, LEVEL or LEVEL_eco, into build/signoff/NAME"
 	@echo "  make power-sources        the top's supply feed points in its sign-off configuration"
 	@echo "  make layout-images        pictures of the final layouts under doc/images"
+	@echo "  make layout-image-eco     the cells that the ECO changed in the slice, under doc/images"
 	@echo "  make census               cells of each final layout by origin, and the top's repair cells by bus"
 	@echo "  make handoff              the views that chip integration takes, per revision, under build/handoff"
 	@echo "  make test-place-faults    the placement checks on an unconnected supply, a bad macro and a miswired scan enable"
@@ -194,13 +195,19 @@ census: $(addprefix final-,$(SIGNOFF_LEVELS))
 # Pictures of the final layouts for the documents, cells coloured by unit
 LAYOUT_VIEW_LEFS = $(foreach part,mie_slice mie_version,--lef build/$(part)/views/$(part).lef)
 
-.PHONY: layout-images
+.PHONY: layout-images layout-image-eco
 layout-images: $(addprefix final-,$(SIGNOFF_LEVELS))
 	for level in $(SIGNOFF_LEVELS); do \
 	  python3 flow/scripts/place_image.py --level $$level \
 	    $$( [ $$level = mie_top ] && echo "$(LAYOUT_VIEW_LEFS)" ) \
 	    --def build/$$level/final/$$level.def --width 600 doc/images/$${level}_final.png || exit 1; \
 	done
+
+# the cells that the ECO added to the slice, or moved or resized, in red
+# over the base slice's cells; it fails if no cell differs
+layout-image-eco: final-mie_slice eco-mie_slice
+	python3 flow/scripts/place_image.py --level mie_slice --def build/eco/mie_slice/final/mie_slice.def \
+	  --changed-from build/mie_slice/final/mie_slice.def --width 900 doc/images/mie_slice_eco_changes.png
 
 # checks of every landing; the last line counts passed and failed steps
 .PHONY: ci

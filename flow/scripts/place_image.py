@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Picture of a placed level, cells coloured by the unit they belong to."""
+"""Picture of a placed level, cells coloured by the unit they belong to.
+
+With --changed-from, the picture shows instead which cells differ from
+another DEF of the same level (an ECO against its base): cells added, or
+with another master or place, in red over the unchanged ones in grey."""
 
 import argparse
 import os
@@ -43,6 +47,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--changed-from", dest="base_def",
+                        help="DEF to compare with; its unchanged cells are drawn grey")
     parser.add_argument("output")
     arguments = parser.parse_args()
 
@@ -57,12 +63,17 @@ def main():
     layout.dbu = 1.0 / dbu
     top = layout.create_cell(arguments.level)
     groups = GROUPS[arguments.level]
+    base = None
+    if arguments.base_def:
+        base = check_floorplan.read_def(arguments.base_def)["components"]
+        groups = [(None, 0xE6194B)]
     layers = [layout.layer(index + 1, 0) for index in range(len(groups))]
     other_layer = layout.layer(100, 0)
     macro_layer = layout.layer(101, 0)
     die_layer = layout.layer(102, 0)
     top.shapes(die_layer).insert(kdb.Box(*design["die"]))
 
+    changed = 0
     for name, (master, status, x, y, orient) in design["components"].items():
         if master not in sizes or status == "UNPLACED":
             continue
@@ -77,10 +88,15 @@ def main():
         if master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         layer = other_layer
-        for index, (pattern, colour) in enumerate(groups):
-            if re.search(pattern, name):
-                layer = layers[index]
-                break
+        if base is not None:
+            if base.get(name) is None or base[name][0] != master or base[name][2:4] != (x, y):
+                layer = layers[0]
+                changed += 1
+        else:
+            for index, (pattern, colour) in enumerate(groups):
+                if re.search(pattern, name):
+                    layer = layers[index]
+                    break
         top.shapes(layer).insert(box)
 
     view = klay.LayoutView()
@@ -99,7 +115,8 @@ def main():
         view.insert_layer(view.end_layers(), properties)
 
     add(die_layer, 0xFFFFFF, 0x000000, 1)
-    add(other_layer, OTHER_COLOUR, OTHER_COLOUR, 0)
+    add(other_layer, 0xD0D0D0 if base is not None else OTHER_COLOUR,
+        0xD0D0D0 if base is not None else OTHER_COLOUR, 0)
     for layer_index, (pattern, colour) in zip(layers, groups):
         add(layer_index, colour, colour, 0)
     add(macro_layer, MACRO_COLOUR, 0x000000, 0)
@@ -108,6 +125,11 @@ def main():
     die = design["die"]
     height = int(arguments.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(arguments.output, arguments.width, height)
+    if base is not None:
+        if changed == 0:
+            print("FAIL: no cell differs from %s" % arguments.base_def)
+            return 1
+        print("%d cells differ from %s" % (changed, arguments.base_def))
     print("wrote %s (%d x %d)" % (arguments.output, arguments.width, height))
     return 0
 
