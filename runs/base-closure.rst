@@ -159,8 +159,9 @@ PASS lines, no FAIL):
 Not run or open
 ---------------
 
-- The ECO top's whole run (see ``runs/eco-revision.rst``).
-- The own checks of the ECO revision (``make checks-eco``) were added after
-  ``signoff-5`` and have run only on a trial build.
+- The ECO top's whole run and the own checks of the ECO revision (``make
+  checks-eco``), which was added after ``signoff-5``, were left out of the
+  run; both were run later on its build and passed (runs ``eco-top-5`` and
+  ``checks-eco-5``, ``runs/release-1.0.rst``).
 - ``make handoff`` was run on the ``signoff-5`` build after the run, not as
   part of it: 23 files per revision, every SDC standing alone.

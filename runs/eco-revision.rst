@@ -49,6 +49,19 @@ cells, routes the 603 touched nets again and refills.
    * - Verdict
      - SIGNOFF PASS
 
+.. image:: ../doc/images/mie_slice_eco_changes.png
+   :width: 600
+
+The picture (``make layout-image-eco`` on the ``signoff-5`` build) shows in
+red the 142 cells of the ECO slice that the base slice does not have, over
+the base's cells in grey, the SRAM at the right. The 69 cells in the middle
+sit by the table and the finish compare: the 24 row flags (``zero_sector``
+and ``zero_version``, two a row), ``expected_scrub`` in the finish logic,
+and the gates that load and select them (the version detect among them).
+The 73 at the top right form the all-zero detect of the deal register's
+data and tag (``deal_zero``), beside that register. Given the base's DEF
+as both inputs, the script fails, since no cell differs.
+
 The first run of this configuration (``eco-slice-1``, outside a clean
 build) failed on parasitics, with 80 nets of the new registers
 unannotated, and was stopped. The script had named the new registers with plain
@@ -74,13 +87,19 @@ final layout is the base's unchanged. Its frozen check passed 24 of 24
 items with no cell added, removed, resized or moved and no net rerouted.
 
 In ``signoff-5`` the ECO top passed 26 checks, among them frozen, equiv,
-rtl, bench, coverage, slack (setup +12.9 ps on ``core_clk``, +32.8 ps on
-``xbar_clk``, +260.2 ps on ``reg_clk`` at SS; hold +16.4 ps at FF), ir
-(1.63% on VDD, 1.29% on VSS), lvs and gatesim. Its run was stopped before
-its drc, mutants, levels and goals checks: with four jobs beside the base
-top's run its DRC went at about 14 of 217 windows in ten minutes and would
-have ended after this session's time. The ECO top is therefore not signed
-off, and neither revision has had its release run.
+rtl, bench, coverage, slack, ir, lvs and gatesim, and its run was stopped
+before its drc, mutants, levels and goals checks: with four jobs beside the
+base top's run its DRC went at about 14 of 217 windows in ten minutes.
+
+The whole run was then made again on the ``signoff-5`` build, with eight
+jobs and ``--record`` (run ``eco-top-5``): SIGNOFF PASS, 30 checks passed.
+Setup +12.9 ps on ``core_clk`` (from ``u_slice3``'s result tag to the merge
+unit, as in the base top), +32.8 ps on ``xbar_clk``, +260.2 ps on
+``reg_clk`` at SS; hold +16.4 ps (func) and +10.5 ps (shift) at FF; drop
+1.63% on VDD and 1.29% on VSS; DRC 0 judged on 217 windows; mutants 28 of
+30 and 19 of 20; levels passed on the ECO slice's and the version
+partition's runs of ``signoff-5``; goals passed. Its release run and those
+of the other four configurations passed too (``runs/release-1.0.rst``).
 
 The version partition is one layout in both revisions: its base run serves
 both, and the ECO top's levels check reads it.

@@ -66,3 +66,11 @@ eco-slice-1,mie_slice_eco,sign-off (parasitics failed on unescaped names; stoppe
 eco-slice-2,mie_slice_eco,sign-off (whole run; all passed but record: no row yet),0.063,0.000,0.011,not recorded,0,4658
 signoff-5,mie_slice_eco,sign-off (whole run; SIGNOFF PASS),0.063,0.000,0.011,not recorded,0,4658
 signoff-5,mie_top_eco,sign-off (stopped before drc; 26 checks passed),0.013,0.000,0.011,not recorded,not run,not recorded
+signoff-6,all,build of both revisions (sign-off refused --release with --record; stopped),not timed,not timed,not timed,not run,not run,not recorded
+eco-top-5,mie_top_eco,sign-off (whole run on the signoff-5 build; SIGNOFF PASS),0.013,0.000,0.011,not recorded,0,2901
+checks-eco-5,mie_top_eco,own checks of the ECO revision on the signoff-5 build (all passed; flat timing),0.022,0.000,0.013,not recorded,not run,not recorded
+release-1,mie_slice,release run on the signoff-5 build (SIGNOFF PASS),0.065,0.000,0.011,not recorded,0,4637
+release-1,mie_version,release run on the signoff-5 build (SIGNOFF PASS),0.041,0.000,0.012,not recorded,0,3866
+release-1,mie_top,release run on the signoff-5 build (SIGNOFF PASS),0.013,0.000,0.011,not recorded,0,2901
+release-1,mie_slice_eco,release run on the signoff-5 build (SIGNOFF PASS),0.063,0.000,0.011,not recorded,0,4658
+release-1,mie_top_eco,release run on the signoff-5 build (SIGNOFF PASS),0.013,0.000,0.011,not recorded,0,2901
