@@ -237,47 +237,42 @@ targets exist, so a missing ECO file fails in the check that reads it, and no
 check falls back on a file of the base revision. ``make signoff`` runs
 ``make checks-eco`` after ``make checks``.
 
-We ran ``make checks-eco`` as a trial on a copy of the build tree, not in a
-sign-off run. The ECO slice and top were those that ``make eco-mie_slice`` and
-``make eco-mie_top`` build. The copy held no sign-off outputs at first, and
-flat timing failed with "no routed layout to time yet", naming the six
-missing files. For the second pass, the netlists and parasitics came from
-sign-off runs of the slack check alone (``--only slack``) on the ECO slice,
-the version partition and the ECO top.
+``make checks-eco`` ran on the build of run ``signoff-5`` after the ECO
+top's whole run on it (run ``checks-eco-5``), and every check passed:
 
-.. list-table:: Trial of ``make checks-eco``
+.. list-table:: ``make checks-eco``, run ``checks-eco-5``
    :header-rows: 1
 
    * - Check
      - Result
    * - Scan shift, ``mie_slice``
-     - PASS, one chain of 6,481 flops
+     - PASS, one chain of 6,481 flops, inverted
    * - Scan shift, ``mie_top``
-     - PASS for chains 5 and 6 (2,984 and 255 flops); FAIL for chain 7
-       (see below)
+     - PASS, chains 5, 6 and 7 of 2,984, 255 and 578 flops
    * - Reset from X
-     - PASS, all nine control outputs known
+     - PASS, all nine control outputs known through 200 cycles
    * - SLVT share, ``mie_slice``
      - PASS, 0.3% of 25,509 cells
    * - Clock insertion delay, ``mie_slice``
      - PASS, 207.2 to 285.4 ps at the slow corner and 114.6 to 154.2 ps at
        the fast corner (cap 400)
    * - Flat timing, func
-     - PASS, setup +18.5 ps at SS, hold +13.0 ps at FF
+     - PASS, setup +21.8 ps at SS, hold +13.0 ps at FF
    * - Flat timing, shift
-     - PASS, setup +836.0 ps at SS, hold +13.0 ps at FF
+     - PASS, setup +840.6 ps at SS, hold +13.0 ps at FF
 
-Chain 7 of the top shifts its 578 flops in simulation, but the netlist trace
-stops at ``scan_in[7]``. Repair put a clock inverter (``CKINVDCx20``) behind
-that port, and the trace in ``checks/scan_chains.py`` follows only ``BUF``,
-``HB`` and ``INV`` cells. The ECO top is the base top's layout, and the base
-top fails the same way on the trial build.
+An earlier trial on a copy of the build tree, before ``signoff-5``, had
+failed the top's chain 7: repair had put a clock inverter (``CKINVDCx20``)
+behind ``scan_in[7]``, and the trace in ``checks/scan_chains.py`` then
+followed only ``BUF``, ``HB`` and ``INV`` cells. The trace now follows
+clock inverters too, and the chain passes in both revisions.
 
 Bad inputs
 ----------
 
 Each check was seen to fail on a bad input, on the same builds as the
-results below, and the ``eco_levels`` case on the ECO trial build. The inputs
+results below, and the ``eco_levels`` case on a trial build of the ECO
+revision. The inputs
 are made afresh by the generators in ``tests/cases/checks_NAME/``, and
 ``make test-checks`` passes only if every check fails on its input with the
 expected line.

@@ -418,6 +418,16 @@ the ECO revision.
 Open items
 ----------
 
-Items that are still open stand in ``signoff/pending`` and in the README,
-together with the runs that measured them. Check both before taking a set
-of views.
+At release 1.0 nothing is open: both revisions pass sign-off at every
+level, in whole runs and in the sign-off command's release runs, and
+``signoff/pending`` is empty (README, Release 1.0). Items that open later
+stand in ``signoff/pending`` and in the README, together with the runs that
+measured them. Check both before taking a set of views.
+
+What the sign-off does not judge, and integration should know: ASAP7 has no
+LVS deck, so the layout's wiring is traced to the cells' pins and no device
+is extracted, and the partitions are traced to their pins at the top; DRC
+reads a sample of windows, and markers of rules that the kit's own blocks
+break are not judged; the tops are timed by the partitions' Liberty views,
+and flat timing across the levels is the project's own check; the power
+figure leaves out glitch power.
