@@ -292,6 +292,17 @@ hits and ``mc_rsp_ready`` held high, the block accepts one request every cycle
 (``mc_req_ready`` stays high with ``mc_req_valid`` high). Misses, fills, spills
 and advances of uncached regions take longer and may stall the intake.
 
+Such a stream adds only a few cycles of latency. Sectors are dealt to the
+four slices in turn, and each slice checks one sector every four cycles, so no
+slice falls behind. In a stream of version hits at one request per cycle, with
+``mc_rsp_ready`` held high, the response of every read and write is still first
+sampled high by the 40th rising edge after the edge that accepted it.
+
+An advance is answered when the version partition has taken its lookup, for a
+cached region and an uncached one alike. Its OK is never sampled high before
+the 8th rising edge after the edge that accepted it, and with the block
+otherwise idle it is first sampled high on the 8th to 10th edge.
+
 Table port (``mc_tbl_``, east edge, ``core_clk``)
 -------------------------------------------------
 
@@ -372,7 +383,7 @@ fill or already running. An advance already accepted gets its normal OK.
 Every request accepted after the error is set gets REFUSED.
 
 Crossbar stages (``xb_in``, ``xb_out``, ``xbar_clk``)
-----------------------------------------------------
+-----------------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +479,8 @@ Registers
      - 0
      - Bit 0 ``ARMED``, bit 1 ``INTEGRITY`` (integrity error), bit 2
        ``KEY_LOADED`` (all four key words written since the last reset),
-       bit 3 ``BUSY`` (requests in flight). ``KEY_LOADED`` is cleared by a core
+       bit 3 ``BUSY`` (requests in flight or table work left, see below).
+       ``KEY_LOADED`` is cleared by a core
        reset and by a register reset, since both leave the key registers
        without the key that software wrote.
    * - 0x010 to 0x01C
@@ -533,6 +545,16 @@ Counters are 32 bits, wrap, and are cleared by a core reset (not by a register
 reset). Any other offset reads 0 and gets SLVERR, and a write there gets
 SLVERR. Writes to RO registers change nothing and get SLVERR.
 
+``STATUS.BUSY`` also covers table work that outlives the requests. A read that
+evicts a dirty region is answered once its own fill is done, and the evicted
+version is written back to the table afterwards, which takes ten node reads and
+ten node writes. ``BUSY`` stays 1 until that write-back and every other table
+operation have finished. If no request has been accepted since the last
+response, a read of 0 means that the table port has no request outstanding and
+will issue none until the next request is accepted. Software can wait for this
+before stopping ``core_clk`` or asserting ``core_rst_n``, so that no table
+transfer is abandoned.
+
 Arming
 ~~~~~~
 
@@ -545,6 +567,13 @@ fills the version table in DRAM with zeros, writes ``TBL_BASE`` and sets
 ``ENABLE`` again, or a register reset, does not change them. A new key takes
 effect only after a core reset, because the table's MACs and the root are bound
 to the key.
+
+A key write whose ``axi_bvalid`` rises on the first or second ``core_clk`` edge
+after ``core_rst_n`` falls is in flight when the core reset starts. Its word is
+stored, but it does not count toward ``KEY_LOADED``, so software must write
+that word again after the core reset (for example, ``KEY3`` written in that
+window followed by ``KEY0`` to ``KEY2`` after the reset leaves ``KEY_LOADED``
+at 0).
 
 Scan
 ----

@@ -84,7 +84,7 @@
      } entry_t;
  
      request_t queue [$];
-@@ -69,6 +70,11 @@
+@@ -71,6 +72,11 @@
      longint done_cycle_of [logic [39:0]];
      logic [1:0] status_of [logic [39:0]];
  
@@ -96,7 +96,7 @@
      bit           presenting;
      request_t     current;
      int           next_id;
-@@ -202,6 +208,17 @@
+@@ -212,6 +218,17 @@
          queue.delete();
      endfunction
  
@@ -114,7 +114,7 @@
      // Expected result at acceptance
  
      function automatic entry_t predict(request_t r);
-@@ -230,7 +247,7 @@
+@@ -240,7 +257,7 @@
                  e.status = ST_OK;
                  e.tag = mac;
              end else begin
@@ -123,16 +123,16 @@
              end
          end
          return e;
-@@ -342,6 +359,8 @@
-                     end else begin
-                         outstanding.delete(id);
+@@ -368,6 +385,8 @@
+                     end else if (verbose) begin
+                         $display("[%0d] ID %0d %s 0x%010h status %0d", cycle, id, op_name(e.op), e.addr, rsp_status);
                      end
 +                    if (tracing)
 +                        $display("TRACE response %0d %0d %016h", e.serial, rsp_status, rsp_tag);
                      completed++;
                      done_cycle_of[e.addr] = cycle;
                      status_of[e.addr] = rsp_status;
-@@ -368,6 +387,10 @@
+@@ -394,6 +413,10 @@
          if (presenting && req_ready === 1'b1) begin
              entry_t e;
              e = predict(current);
@@ -140,9 +140,9 @@
 +            if (tracing)
 +                $display("TRACE request %0d %0d %010h %064h %016h", e.serial, current.op, current.addr,
 +                          current.data, current.tag);
-             if (outstanding.exists(int'(req_id))) duplicate[int'(req_id)] = e;
-             else outstanding[int'(req_id)] = e;
-             accept_cycle_of[current.addr] = cycle;
+             if (outstanding.exists(int'(req_id))) begin
+                 duplicate[int'(req_id)].push_back(e);
+                 if (duplicate[int'(req_id)].size() + 1 > most_shared) most_shared = duplicate[int'(req_id)].size() + 1;
 --- a/tb/mie_tb_pkg.sv
 +++ b/tb/mie_tb_pkg.sv
 @@ -144,6 +144,11 @@
@@ -159,15 +159,15 @@
          return 64'd0;
 --- a/tb/mie_tb_tests.svh
 +++ b/tb/mie_tb_tests.svh
-@@ -33,6 +33,7 @@
-     drain("workload");
-     check_counters("after workload");
-     report_case('{"R8"}, "ring_rate", 0);
+@@ -36,6 +36,7 @@
+ 
+     // end of the power window, the same traffic in both revisions
+     $display("FIGURE workload_end_ns %0d", $time);
 +    test_scrubbed_mix(regions);
  endtask
  
  // Uncontended hits, one at a time
-@@ -125,6 +126,7 @@
+@@ -130,6 +131,7 @@
      u_mc.push(OP_RESERVED, sector_address(20'h00010, 2), random_data(), 64'd0, TAG_GIVEN, 1'b0);
      u_mc.send_write(40'h01_0000_1000, random_data());
      drain("before arming");
@@ -175,7 +175,7 @@
  
      // register map
      reg_expect(REG_CTRL, 32'h0, '1);
-@@ -257,8 +259,11 @@
+@@ -263,8 +265,11 @@
      drain("after re-enable");
      reg_expect(REG_STATUS, 32'h5, 32'hF);
  
@@ -188,16 +188,17 @@
      check_counters("end of basic");
  endtask
  
-@@ -395,6 +400,8 @@
+@@ -402,6 +407,9 @@
      report_case('{"S5"}, "fill_under_stream", start);
  
      test_ready_turns();
 +    test_scrubbed_fill(key);
 +    test_scrubbed_advanced(key);
++    test_scrubbed_rows();
  
      report_walker("directed");
      check_counters("end of directed");
-@@ -545,6 +552,7 @@
+@@ -555,6 +563,7 @@
          reg_expect(REG_STATUS, 32'h0, 32'h3);
      end
      report_case('{"R7"}, "tampered_fill", start);
@@ -205,7 +206,7 @@
  endtask
  
  // R7 on the spill path: a changed level-1 node on the path of a dirty region being evicted
-@@ -955,7 +963,7 @@
+@@ -966,7 +975,7 @@
      check_counters("end of random");
  endtask
  
@@ -214,7 +215,7 @@
  // on the fill of a cold region and again on a hit once the region is cached.
  task automatic test_scrubbed_read(input logic [127:0] key);
      int           start;
-@@ -965,7 +973,7 @@
+@@ -976,7 +985,7 @@
      int           misses_before, misses_after;
  
      start = total_errors();
@@ -223,7 +224,7 @@
      region = 20'h05C0B;
      if (version_of(region) != 0) fail("scrubbed_read: region already advanced");
      for (int pass = 0; pass < 2; pass++) begin
-@@ -983,6 +991,321 @@
+@@ -994,6 +1003,412 @@
      report_case('{"scrubbed_read"}, "scrubbed_read", start);
  endtask
  
@@ -540,6 +541,97 @@
 +    u_mc.trace_stop();
 +    check_counters("after scrubbed mix");
 +    report_case('{"scrubbed_workload"}, "scrubbed_mix", start);
++endtask
++
++// Scrubbed reads on every table row of every slice. From a drained engine,
++// 48 reads of one cold region are dealt while its fill is held back by a
++// slow table. No row frees before the fill, so the 48 sectors take the 48
++// rows (12 credits in each of 4 slices). Reads of a cached region at the
++// other version (zero or one) follow, so that their answers change the
++// version on the shared answer bus while the burst's rows finish.
++task automatic test_scrubbed_rows();
++    int unsigned  hot_zero;
++    int unsigned  hot_one;
++    int           delay_min;
++    int           delay_max;
++
++    hot_zero = 20'h07E70;
++    hot_one = 20'h07E71;
++    warm('{hot_zero, hot_one});
++    u_mc.send_advance(sector_address(hot_one, 0));
++    drain("scrubbed_rows: advance");
++
++    delay_min = u_table.delay_min;
++    delay_max = u_table.delay_max;
++    u_table.delay_min = 40;
++    u_table.delay_max = 40;
++
++    scrubbed_burst("scrubbed_rows_pass", 20'h07E60, 20'h07E50, 1'b0, 0, hot_one, ST_OK);
++    scrubbed_burst("scrubbed_rows_version", 20'h07E61, 20'h07E54, 1'b1, 0, hot_zero, ST_FAIL);
++    scrubbed_burst("scrubbed_rows_data_bit", 20'h07E62, 20'h07E58, 1'b0, 1, hot_one, ST_FAIL);
++    scrubbed_burst("scrubbed_rows_tag_bit", 20'h07E63, 20'h07E5C, 1'b0, 2, hot_one, ST_FAIL);
++
++    u_table.delay_min = delay_min;
++    u_table.delay_max = delay_max;
++endtask
++
++// One burst of 48 reads on a cold region. A read of a cold region in each
++// slice first parks in row 0 and resumes alone, so every slice offers its
++// resumed rows to the ring from row 1 on and row 11 joins the second group
++// of six, after the first credits return. Kind 0 reads zeros, kind 1 sets
++// one data bit and kind 2 one tag bit.
++task automatic scrubbed_burst(input string name, input int unsigned region, input int unsigned primer,
++                              input bit advance, input int kind, input int unsigned follow,
++                              input logic [1:0] expected);
++    localparam int ROWS = 48;
++    int           start;
++    longint       last_accept;
++    longint       first_done;
++    int           matched;
++    logic [39:0]  address;
++
++    start = total_errors();
++
++    // primer, so that row 0 is the last row loaded in every slice
++    for (int k = 0; k < 4; k++) u_mc.send_read(sector_address(primer, k), random_data());
++    drain({name, ": primer"});
++
++    if (advance) u_mc.send_advance(sector_address(region, 127));
++    for (int i = 0; i < ROWS; i++) begin
++        logic [255:0] data;
++        logic [63:0]  tag;
++        data = (kind == 1) ? 256'd1 << ((i * 37) % 256) : 256'd0;
++        tag = (kind == 2) ? 64'd1 << ((i * 11) % 64) : 64'd0;
++        u_mc.send_read_tag(sector_address(region, i), data, tag);
++    end
++    for (int i = 0; i < 24; i++) u_mc.send_read(sector_address(follow, 64 + i), random_data());
++    drain({name, ": burst"});
++
++    // every row held a burst sector when the fill came back
++    last_accept = 0;
++    first_done = -1;
++    matched = 0;
++    for (int i = 0; i < ROWS; i++) begin
++        address = sector_address(region, i);
++        if (!u_mc.done_cycle_of.exists(address) || u_mc.done_cycle_of[address] < u_mc.accept_cycle_of[address]) begin
++            fail($sformatf("%s: no response for 0x%010h", name, address));
++            continue;
++        end
++        if (u_mc.accept_cycle_of[address] > last_accept) last_accept = u_mc.accept_cycle_of[address];
++        if (first_done < 0 || u_mc.done_cycle_of[address] < first_done) first_done = u_mc.done_cycle_of[address];
++        if (u_mc.status_of[address] === expected) matched++;
++    end
++    $display("%s: %0d of %0d reads with status %0d, first response %0d cycles after the last acceptance",
++             name, matched, ROWS, expected, first_done - last_accept);
++    if (matched != ROWS) fail($sformatf("%s: %0d of %0d reads with status %0d", name, matched, ROWS, expected));
++
++    // A deal follows its acceptance by 3 cycles at most and a result leaves
++    // the ring 25 cycles after the fill answer, so a later first response
++    // means that the fill came after the last deal.
++    if (first_done - last_accept <= 28)
++        fail($sformatf("%s: first response %0d cycles after the last acceptance, rows may have been reused",
++                       name, first_done - last_accept));
++    report_case('{"scrubbed_rows"}, name, start);
 +endtask
 +
  // R9: the table covers 4 GiB, an address above it touches nothing

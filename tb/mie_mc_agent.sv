@@ -42,10 +42,11 @@ module mie_mc_agent
 
     request_t queue [$];
     entry_t   outstanding [int];
-    entry_t   duplicate [int];
+    entry_t   duplicate [int][$];
 
     // Settings, changed by the tests
     int  duplicate_count = 0;
+    int  duplicate_depth = 2;
     int  gap_percent = 0;
     int  rsp_stall_percent = 0;
     bit  check_x = 1'b0;
@@ -65,6 +66,7 @@ module mie_mc_agent
     int     count_advances;
     int     status_seen [4];
     logic [63:0] last_tag;
+    int     most_shared;
     longint accept_cycle_of [logic [39:0]];
     longint done_cycle_of [logic [39:0]];
     logic [1:0] status_of [logic [39:0]];
@@ -98,6 +100,7 @@ module mie_mc_agent
         held_status = '0;
         held_tag = '0;
         last_tag = '0;
+        most_shared = 0;
         current = '{default: '0};
         clear_counts();
     end
@@ -142,7 +145,14 @@ module mie_mc_agent
     endfunction
 
     function automatic int pending();
-        return queue.size() + outstanding.size() + duplicate.size() + (presenting ? 1 : 0);
+        return queue.size() + outstanding.size() + duplicates() + (presenting ? 1 : 0);
+    endfunction
+
+    function automatic int duplicates();
+        int count;
+        count = 0;
+        foreach (duplicate[id]) count += duplicate[id].size();
+        return count;
     endfunction
 
     // Drain requests are served by the monitor process: the caller posts one
@@ -187,7 +197,7 @@ module mie_mc_agent
     // Every entry in flight when the core reset pin falls may be lost.
     function automatic void core_reset_begin();
         foreach (outstanding[id]) outstanding[id].may_lose = 1'b1;
-        foreach (duplicate[id]) duplicate[id].may_lose = 1'b1;
+        foreach (duplicate[id, k]) duplicate[id][k].may_lose = 1'b1;
     endfunction
 
     function automatic void core_reset_end();
@@ -253,12 +263,28 @@ module mie_mc_agent
     endfunction
 
     // Duplicate IDs are allowed at the port: each request still gets its own
-    // response. At most two requests share an ID here.
+    // response. At most duplicate_depth requests share an ID here.
     function automatic int reused_id();
         foreach (outstanding[id]) begin
-            if (!duplicate.exists(id)) return id;
+            if (!duplicate.exists(id) || duplicate[id].size() < duplicate_depth - 1) return id;
         end
         return -1;
+    endfunction
+
+    // Entry of a shared ID that a response answers: 0 is the outstanding entry,
+    // k the duplicate k-1. An exact match is preferred over a loose one, so a
+    // response that fits only one entry is never taken by another.
+    function automatic int answered_entry(int id, logic [1:0] status, logic [63:0] tag);
+        entry_t candidates [$];
+        if (duplicate.exists(id)) candidates = duplicate[id];
+        candidates.push_front(outstanding[id]);
+        foreach (candidates[k]) begin
+            if (!candidates[k].may_lose && status === candidates[k].status && tag === candidates[k].tag) return k;
+        end
+        foreach (candidates[k]) begin
+            if (acceptable(candidates[k], status, tag)) return k;
+        end
+        return 0;
     endfunction
 
     function automatic int free_id();
@@ -321,26 +347,26 @@ module mie_mc_agent
                     errors++;
                 end else begin
                     entry_t e;
-                    e = outstanding[id];
-                    if (duplicate.exists(id)) begin
-                        // either request of a shared ID may answer first
-                        if (!acceptable(e, rsp_status, rsp_tag) && acceptable(duplicate[id], rsp_status, rsp_tag)) begin
-                            e = duplicate[id];
-                            duplicate[id] = outstanding[id];
-                        end
+                    int     k;
+
+                    // any request of a shared ID may answer first
+                    k = duplicate.exists(id) ? answered_entry(id, rsp_status, rsp_tag) : 0;
+                    if (k == 0) begin
+                        e = outstanding[id];
+                        if (duplicate.exists(id)) outstanding[id] = duplicate[id].pop_front();
+                        else outstanding.delete(id);
+                    end else begin
+                        e = duplicate[id][k-1];
+                        duplicate[id].delete(k-1);
                     end
+                    if (duplicate.exists(id) && duplicate[id].size() == 0) duplicate.delete(id);
+
                     if (!acceptable(e, rsp_status, rsp_tag)) begin
                         $display("ERROR: ID %0d %s 0x%010h: status %0d tag %016h, expected status %0d tag %016h",
                                id, op_name(e.op), e.addr, rsp_status, rsp_tag, e.status, e.tag);
                         errors++;
                     end else if (verbose) begin
                         $display("[%0d] ID %0d %s 0x%010h status %0d", cycle, id, op_name(e.op), e.addr, rsp_status);
-                    end
-                    if (duplicate.exists(id)) begin
-                        outstanding[id] = duplicate[id];
-                        duplicate.delete(id);
-                    end else begin
-                        outstanding.delete(id);
                     end
                     completed++;
                     done_cycle_of[e.addr] = cycle;
@@ -368,8 +394,12 @@ module mie_mc_agent
         if (presenting && req_ready === 1'b1) begin
             entry_t e;
             e = predict(current);
-            if (outstanding.exists(int'(req_id))) duplicate[int'(req_id)] = e;
-            else outstanding[int'(req_id)] = e;
+            if (outstanding.exists(int'(req_id))) begin
+                duplicate[int'(req_id)].push_back(e);
+                if (duplicate[int'(req_id)].size() + 1 > most_shared) most_shared = duplicate[int'(req_id)].size() + 1;
+            end else begin
+                outstanding[int'(req_id)] = e;
+            end
             accept_cycle_of[current.addr] = cycle;
             accepted++;
             presenting = 1'b0;

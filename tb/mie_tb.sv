@@ -28,6 +28,8 @@ module mie_tb;
     localparam logic [1:0] SLVERR = 2'b10;
 
     localparam int HIT_LATENCY_LIMIT = 36;
+    localparam int ADVANCE_LATENCY_MIN = 8;
+    localparam int STREAM_LATENCY_LIMIT = 40;
     localparam int RESET_CYCLES = 8;
     localparam real XBAR_PERIOD_NS = 0.909;
 

@@ -33,6 +33,9 @@ task automatic test_workload();
     drain("workload");
     check_counters("after workload");
     report_case('{"R8"}, "ring_rate", 0);
+
+    // end of the power window, the same traffic in both revisions
+    $display("FIGURE workload_end_ns %0d", $time);
 endtask
 
 // Uncontended hits, one at a time
@@ -102,6 +105,8 @@ task automatic test_latency();
     if (u_mc.max_latency > HIT_LATENCY_LIMIT)
         fail($sformatf("hit latency %0d cycles above the limit of %0d", u_mc.max_latency, HIT_LATENCY_LIMIT));
     check_counters("after latency");
+    test_advance_answer(regions);
+    test_stream_latency(regions);
 endtask
 
 // Registers, arming, and the version rules on a few regions
@@ -244,6 +249,7 @@ task automatic test_basic();
     drain("duplicate IDs");
     if (u_mc.duplicate_count != 0) fail("duplicate IDs were not all sent");
     check_counters("after duplicate IDs");
+    test_shared_id();
 
     // with ENABLE cleared and the engine armed, the intake takes nothing
     reg_write(REG_CTRL, 32'd0, OKAY);
@@ -368,6 +374,7 @@ task automatic test_directed();
         drain("R2");
     end
     test_fill_edge(key, start);
+    test_advance_at_install();
     test_park_resume();
     test_slice_burst();
     test_handles_full(key);
@@ -490,6 +497,9 @@ task automatic test_evict();
     test_retry_with_spill(key);
     test_waiting_miss(key);
     test_waiting_low_entry();
+    test_retry_ticket();
+    test_waiting_order();
+    test_busy_after_spill();
 
     report_walker("evict");
     check_counters("end of evict");
@@ -692,6 +702,7 @@ task automatic test_core_reset();
     check_counters("end of core reset");
 
     test_reset_under_request();
+    test_key_write_at_core_reset();
 endtask
 
 // Register reset alone: accepted work completes, CTRL clears, the captured key stays
@@ -1692,4 +1703,338 @@ task automatic test_slice_burst();
     end
     u_table.delay_min = 2;
     u_table.delay_max = 2;
+endtask
+
+// An advance is answered by the version partition, never ahead of it
+task automatic test_advance_answer(input int unsigned regions [$]);
+    int     start;
+    longint shortest;
+    longint longest;
+
+    start = total_errors();
+    shortest = 1000;
+    longest = 0;
+    for (int i = 0; i < 8; i++) begin
+        logic [39:0] address;
+        longint      cycles;
+        if (i % 2 == 0) address = sector_address(regions[(i / 2) % regions.size()], 96 + i);
+        else address = sector_address(20'h6A000 + 20'(i * 1031), 96 + i);
+        core_cycles(8 + i);
+        u_mc.send_advance(address);
+        drain("advance answer");
+        expect_status_of(address, ST_OK, "advance after an idle gap");
+        cycles = u_mc.done_cycle_of[address] - u_mc.accept_cycle_of[address];
+        if (cycles < shortest) shortest = cycles;
+        if (cycles > longest) longest = cycles;
+        if (cycles < ADVANCE_LATENCY_MIN)
+            fail($sformatf("advance of 0x%010h answered after %0d cycles, before the version partition could take it",
+                           address, cycles));
+    end
+    $display("advance answered after %0d to %0d cycles, cached and cold", shortest, longest);
+    report_case('{"advance_answer"}, "advance_answer", start);
+endtask
+
+// A stream of hits at the full rate keeps every slice at its share
+task automatic test_stream_latency(input int unsigned regions [$]);
+    int start;
+
+    start = total_errors();
+    u_mc.max_latency = 0;
+    u_mc.latency_samples = 0;
+    for (int i = 0; i < 400; i++) begin
+        logic [39:0] address;
+        address = sector_address(regions[i % regions.size()], i % 128) | 40'(i % 32);
+        u_mc.push((i % 4 == 3) ? OP_READ : OP_WRITE, address, random_data(), 64'd0, TAG_GOOD, 1'b1);
+    end
+    drain("hit stream");
+    $display("hit stream: %0d responses, latency at most %0d cycles", u_mc.latency_samples, u_mc.max_latency);
+    if (u_mc.latency_samples != 400) fail($sformatf("stream latency measured on %0d of 400 requests", u_mc.latency_samples));
+    if (u_mc.max_latency > STREAM_LATENCY_LIMIT)
+        fail($sformatf("hit latency %0d cycles in a full-rate stream, above the limit of %0d",
+                       u_mc.max_latency, STREAM_LATENCY_LIMIT));
+    report_case('{"stream_latency"}, "stream_latency", start);
+endtask
+
+// A key write that completes as a core reset starts is in flight and does not
+// count toward KEY_LOADED
+task automatic test_key_write_at_core_reset();
+    int  start;
+    real offsets [2] = '{0.2, 1.2};
+
+    start = total_errors();
+    reg_write(REG_CTRL, 32'h0, OKAY);
+    foreach (offsets[k]) begin
+        int ticket;
+        int response_edge;
+        bit held;
+
+        // The write is performed on the next register edge, two core edges
+        // after both channels are held, so the pin falls one or two core
+        // edges before it.
+        ticket = u_axi.post(1'b1, REG_KEY0 + 12'hC, 32'hC0DE_0000 + 32'(k), 4'hF);
+        held = 1'b0;
+        for (int i = 0; i < 40 && !held; i++) begin
+            @(posedge reg_clk_out);
+            #0.1;
+            held = (axi_awready === 1'b0) && (axi_wready === 1'b0) && (axi_bvalid === 1'b0);
+        end
+        if (!held) fail("key write never held on both channels");
+        #(offsets[k] * period_ns - 0.1);
+        core_rst_n = 1'b0;
+
+        response_edge = 0;
+        for (int edge_count = 1; edge_count <= RESET_CYCLES; edge_count++) begin
+            @(posedge core_clk);
+            #0.1;
+            if (response_edge == 0 && axi_bvalid === 1'b1) response_edge = edge_count;
+        end
+        core_rst_n = 1'b1;
+        $display("key write answered on core edge %0d after core_rst_n fell", response_edge);
+        if (response_edge != 2 - k) fail($sformatf("key write answered on core edge %0d after the pin fell, expected %0d",
+                                                   response_edge, 2 - k));
+        while (u_axi.finished < ticket) @(posedge core_clk);
+        if (!u_axi.result_ok[ticket] || u_axi.result_resp[ticket] !== OKAY) fail("key write across a core reset failed");
+
+        // the other three words alone must not load the key
+        for (int i = 0; i < 3; i++) reg_write(REG_KEY0 + 12'(4 * i), 32'h1 + 32'(i), OKAY);
+        reg_expect(REG_STATUS, 32'h0, 32'h7);
+        reg_write(REG_KEY0 + 12'hC, 32'h4, OKAY);
+        reg_expect(REG_STATUS, 32'h4, 32'h7);
+    end
+    report_case('{"key_write_at_core_reset"}, "key_write_at_core_reset", start);
+endtask
+
+// Six requests in flight under one ID, hits and misses of reads and writes
+task automatic test_shared_id();
+    int unsigned hot;
+    int          start;
+
+    start = total_errors();
+    hot = 20'h0B0B0;
+    warm('{hot});
+    u_mc.duplicate_depth = 6;
+    for (int round = 0; round < 2; round++) begin
+        int unsigned cold;
+        logic [39:0] address [6];
+        logic [1:0]  status [6];
+        logic [63:0] wrong_tag;
+
+        // write miss, write hit, read hit, read hit with a wrong tag, read miss,
+        // and a second write to the first cold region, which waits on its fill
+        cold = 20'h0B100 + 20'(2 * round);
+        address[0] = sector_address(cold, 0);
+        address[1] = sector_address(hot, 32 + round);
+        address[2] = sector_address(hot, 34 + round);
+        address[3] = sector_address(hot, 36 + round);
+        address[4] = sector_address(cold + 1, 0);
+        address[5] = sector_address(cold, 1);
+        foreach (status[k]) status[k] = (k == 3) ? ST_FAIL : ST_OK;
+        wrong_tag = {$urandom, $urandom};
+
+        // the second round sends them in the opposite order
+        u_mc.most_shared = 0;
+        u_mc.duplicate_count = 5;
+        for (int n = 0; n < 6; n++) begin
+            int k;
+            k = (round == 0) ? n : 5 - n;
+            case (k)
+                2:       u_mc.send_read(address[k], random_data());
+                3:       u_mc.send_read_tag(address[k], random_data(), wrong_tag);
+                4:       u_mc.send_read(address[k], random_data());
+                default: u_mc.send_write(address[k], random_data());
+            endcase
+        end
+        drain("requests sharing one ID");
+
+        if (u_mc.duplicate_count != 0) fail("requests sharing one ID were not all sent");
+        if (u_mc.most_shared != 6)
+            fail($sformatf("at most %0d requests shared one ID in flight, expected 6", u_mc.most_shared));
+        foreach (address[k]) expect_status_of(address[k], status[k], "request sharing one ID");
+    end
+    u_mc.duplicate_depth = 2;
+    check_counters("after requests sharing one ID");
+    report_case('{"shared_id"}, "shared_id", start);
+endtask
+
+// advance_at_install: an advance of a cached region launched in the cycle
+// after a fill completes, with lookups right behind it. The install must wait
+// until the advance's write has left the buffer, or the new version is lost.
+// The advance launch slots come every third cycle, so the fill's read is also
+// shifted by up to two cycles against them.
+task automatic test_advance_at_install();
+    int          start;
+    int unsigned hot;
+    int unsigned neighbour;
+    int unsigned fill;
+
+    start = total_errors();
+    u_table.stall_percent = 0;
+    u_mc.rsp_stall_percent = 0;
+    u_table.delay_min = 2;
+    u_table.delay_max = 2;
+    hot = 20'h2A1F0;
+    neighbour = 20'h2A1E0;
+    fill = 20'h2B1A0;
+    warm('{hot, neighbour});
+    for (int offset = 14; offset < 28; offset++) begin
+        for (int phase = 0; phase < 3; phase++) begin
+            int tops;
+            core_cycles(phase);
+            tops = u_table.top_responses;
+            u_mc.send_read(sector_address(fill, 0), random_data());
+            wait_top_response(tops, 2000);
+            core_cycles(offset);
+            u_mc.send_advance(sector_address(hot, 0));
+            for (int i = 0; i < 4; i++) u_mc.send_read(sector_address(neighbour, i), random_data());
+            u_mc.send_write(sector_address(hot, 1), random_data());
+            drain("advance at an install");
+            fill++;
+        end
+    end
+    u_mc.send_read(sector_address(hot, 2), random_data());
+    drain("advance at an install, read-back");
+    expect_status_of(sector_address(hot, 2), ST_OK, "read after advances at installs");
+    report_case('{"advance_at_install"}, "advance_at_install", start);
+endtask
+
+// retry_ticket: a retried miss passes stage 2 with ticket 0 and must send no
+// lookup answer. One set keeps four misses pending and one waiting, so every
+// install lets the waiting miss retry while a stream of writes runs. Each
+// round launches an odd number of lookups, so over 64 rounds the write
+// launched in the retry's slot takes every ticket once.
+task automatic test_retry_ticket();
+    int          start;
+    int unsigned hot;
+    int unsigned base;
+
+    start = total_errors();
+    u_table.stall_percent = 0;
+    u_mc.rsp_stall_percent = 0;
+    u_table.delay_min = 1;
+    u_table.delay_max = 1;
+    hot = 20'h2C0F0;
+    base = 20'h2C100;
+    u_mc.send_advance(sector_address(hot, 0));
+    warm('{hot});
+    for (int w = 0; w < 5; w++) u_mc.send_read(sector_address(base + 20'(w * 512), 0), random_data());
+    for (int round = 0; round < 64; round++) begin
+        int tops;
+        tops = u_table.top_responses;
+        wait_top_response(tops, 2000);
+        for (int i = 0; i < 40; i++) u_mc.send_write(sector_address(hot, i), random_data());
+        u_mc.send_read(sector_address(base + 20'((5 + round) * 512), 0), random_data());
+    end
+    drain("retry_ticket");
+    for (int w = 0; w < 69; w++)
+        expect_status_of(sector_address(base + 20'(w * 512), 0), ST_OK, "retry_ticket miss");
+    report_case('{"retry_ticket"}, "retry_ticket", start);
+endtask
+
+// waiting_order: while a miss waits for a way, a newer miss of its set is
+// launched after each of the first three installs, before the waiting miss
+// retries. The waiting miss must still be answered before all of them.
+// Misses of other sets are placed first so that the waiting miss lands in
+// miss-table entry 3 with exactly five entries in use, because a fuller table
+// holds the newer miss back until after the retry.
+task automatic test_waiting_order();
+    int start;
+
+    start = total_errors();
+    u_table.stall_percent = 0;
+    u_mc.rsp_stall_percent = 0;
+    u_table.delay_min = 2;
+    u_table.delay_max = 2;
+    for (int offset = 18; offset <= 23; offset++) begin
+        int unsigned base;
+        int          tops;
+        logic [39:0] other [4];
+        logic [39:0] waiting;
+        logic [39:0] newer [3];
+        base = 20'h2E180 + 20'(offset);
+
+        // three misses of other sets in entries 0 to 2 and one in entry 3
+        for (int k = 0; k < 4; k++) begin
+            other[k] = sector_address(20'h2F000 + 20'(offset * 4 + k), 0);
+            u_mc.send_read(other[k], random_data());
+        end
+        wait_response(other[2], 4000);
+
+        // four misses of the set in entries 0 to 2 and 4, then the waiting miss in entry 3
+        for (int w = 0; w < 4; w++) u_mc.send_read(sector_address(base + 20'(w * 512), 0), random_data());
+        wait_response(other[3], 4000);
+        tops = u_table.top_responses;
+        waiting = sector_address(base + 20'(4 * 512), 0);
+        u_mc.send_read(waiting, random_data());
+
+        for (int k = 0; k < 3; k++) begin
+            wait_top_response(tops + k, 4000);
+            core_cycles(offset);
+            newer[k] = sector_address(base + 20'((5 + k) * 512), 0);
+            u_mc.send_read(newer[k], random_data());
+        end
+        drain("waiting_order");
+        expect_status_of(waiting, ST_OK, "waiting_order waiting miss");
+        foreach (newer[k]) begin
+            expect_status_of(newer[k], ST_OK, "waiting_order newer miss");
+            if (u_mc.done_cycle_of.exists(waiting) && u_mc.done_cycle_of.exists(newer[k]) &&
+                u_mc.done_cycle_of[waiting] > u_mc.done_cycle_of[newer[k]])
+                fail($sformatf("waiting_order: newer miss %0d answered before the waiting miss (offset %0d)", k, offset));
+        end
+    end
+    report_case('{"waiting_order"}, "waiting_order", start);
+endtask
+
+task automatic wait_response(input logic [39:0] address, input int limit);
+    for (int i = 0; i < limit && !u_mc.done_cycle_of.exists(address); i++) @(posedge core_clk);
+    if (!u_mc.done_cycle_of.exists(address)) fail($sformatf("no response for 0x%010h after %0d cycles", address, limit));
+endtask
+
+// busy_after_spill: STATUS.BUSY stays set while a dirty region evicted by an
+// answered read is written back, and once it reads 0 the table port is idle
+task automatic test_busy_after_spill();
+    int          start;
+    int unsigned dirty [$];
+    logic [39:0] last;
+    logic [31:0] status;
+    int          spills_before;
+    int          spills_after;
+    int          reads;
+    int          writes;
+    longint      answered;
+    bit          idle;
+
+    start = total_errors();
+    u_table.stall_percent = 0;
+    u_mc.rsp_stall_percent = 0;
+    u_table.delay_min = 2;
+    u_table.delay_max = 2;
+    for (int w = 0; w < 4; w++) dirty.push_back(20'h300A5 + 20'(w * 512));
+    foreach (dirty[i]) u_mc.send_advance(sector_address(dirty[i], 0));
+    foreach (dirty[i]) u_mc.send_read(sector_address(dirty[i], 1), random_data());
+    drain("dirty set for busy_after_spill");
+    read_counter(REG_CNT_SPILLS, spills_before);
+
+    u_table.delay_min = 12;
+    u_table.delay_max = 12;
+    last = sector_address(20'h300A5 + 20'(4 * 512), 0);
+    u_mc.send_read(last, random_data());
+    drain("busy_after_spill miss");
+    answered = u_mc.cycle;
+    read_status(status);
+    if (status[STATUS_BUSY] !== 1'b1) fail("busy_after_spill: STATUS.BUSY clear while an evicted region is written back");
+    for (int i = 0; i < 100 && status[STATUS_BUSY] === 1'b1; i++) read_status(status);
+    if (status[STATUS_BUSY] !== 1'b0) fail("busy_after_spill: STATUS.BUSY still set after 100 reads");
+    $display("busy_after_spill: STATUS.BUSY read 0 after %0d cycles, %0d table writes",
+             u_mc.cycle - answered, u_table.writes);
+
+    reads = u_table.reads;
+    writes = u_table.writes;
+    idle = !u_table.busy && mc_tbl_req_valid !== 1'b1;
+    core_cycles(100);
+    if (!idle || reads != u_table.reads || writes != u_table.writes || mc_tbl_req_valid !== 1'b0)
+        fail("busy_after_spill: table port active after STATUS.BUSY read 0");
+    read_counter(REG_CNT_SPILLS, spills_after);
+    if (spills_after != spills_before + 1)
+        fail($sformatf("busy_after_spill: %0d spills, expected one", spills_after - spills_before));
+    report_case('{"busy_after_spill"}, "busy_after_spill", start);
 endtask
