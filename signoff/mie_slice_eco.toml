@@ -64,3 +64,8 @@ reason = "functional ECO on the routed slice: new registers on existing clock le
 figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 300
+
+# Power over the workload traffic that both revisions run, up to where the
+# ECO revision's testbench goes on with its scrubbed-read mix
+[power]
+to_ns = "workload_end_ns"

@@ -47,3 +47,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and the chain are put in after the floorplan, and functional mode holds scan_en low"
+
+# Power over the workload traffic that both revisions run, up to where the
+# ECO revision's testbench goes on with its scrubbed-read mix
+[power]
+to_ns = "workload_end_ns"
