@@ -108,13 +108,18 @@ Runs
      - 64 warm regions, then 13,000 writes and reads on version hits with
        ``mc_rsp_ready`` high. Prints ``FIGURE sectors_per_kcycle`` over a window
        of 10,000 cycles, with the design's ring of six round units (R8).
+       Last, ``FIGURE workload_end_ns`` marks the end of this traffic, where
+       the sign-off's power window ends (see Power of the two revisions).
    * - ``+test=latency``
      - 60 uncontended hits, one at a time. Prints ``FIGURE hit_latency_cycles``.
        Then 12 advances of cached regions after idle gaps, whose shortest and
        longest response times are printed (8 to 9 cycles on the current RTL).
        Last, six misses into one untouched set, one at a time, and a re-read
        of two of them, whose victims follow the pseudo-LRU bits of the Version
-       partition document (section Replacement).
+       partition document (section Replacement). Then eight advances after
+       idle gaps of 8 to 15 cycles, four cached and four not, each answered no
+       earlier than the 8th edge (``advance_answer``), and 400 hits sent at
+       one per cycle, each answered by the 40th edge (``stream_latency``).
    * - ``+test=basic``
      - Requests before arming, the register map (SLVERR cases, read-back,
        write-only key, writes refused while enabled), arming, wrong tag, data
@@ -122,7 +127,9 @@ Runs
        aliases above 4 GiB leave the region alone, the last region of the
        table is filled and spilled), replay after an
        advance, advance on a hit and on a cold region, 400 random requests,
-       six requests that reuse the ID of an outstanding one, ``CTRL.ENABLE``
+       six requests that reuse the ID of an outstanding one, six requests in
+       flight under one ID, twice, in opposite orders (``shared_id``),
+       ``CTRL.ENABLE``
        cleared on an armed engine, counters, and last a read of an all-zero
        sector with an all-zero stored tag at version 0, first on a fill and
        then on a hit, which the base revision must fail
@@ -143,7 +150,9 @@ Runs
        each delay so that every slice takes it), a
        fill while a lookup arrives every cycle (S5), and a hit on every cycle
        behind 20 to 32 sectors that resume together from one slow fill, at
-       table delays of 20 and 30 (``ready_turns``)
+       table delays of 20 and 30 (``ready_turns``), and advances of a cached
+       region at 14 offsets after a fill's top-node read, at three phases
+       each, with a write of the region right behind (``advance_at_install``)
    * - ``+test=evict``
      - R3 (miss stream over four sets whose ways are all dirty), re-reads of
        the evicted regions, R4 (re-read of an evicted dirty region under 40
@@ -154,7 +163,12 @@ Runs
        new miss of the same set after each fill, at five delays after the
        top-node read, with the waiting miss in miss-table entries 4 to 7 and
        a miss of an idle set behind it), a waiting miss in entries 0 to 3 with
-       a miss of an idle set behind it that must finish within 8,000 cycles
+       a miss of an idle set behind it that must finish within 8,000 cycles,
+       a retried miss whose slot meets a lookup of every ticket
+       (``retry_ticket``), a newer miss of a set sent 18 to 23 cycles after
+       each of three top-node reads while a miss of that set waits in entry 3
+       (``waiting_order``), and ``STATUS.BUSY`` through the write-back of a
+       region evicted by an answered read (``busy_after_spill``)
    * - ``+test=tamper_fill``
      - R7 on the fill path: a changed leaf, then a changed top node. Reads
        waiting on the walk fail, ``STATUS.INTEGRITY`` is set, later requests are
@@ -170,7 +184,9 @@ Runs
        core reset, key write refused while enabled, re-arming with a new key),
        core reset during a register read, back-to-back minimum-length resets,
        C2 (a request and a table request held valid while the pin falls at
-       0.1, 0.5 and 0.99 ns after an edge)
+       0.1, 0.5 and 0.99 ns after an edge), and a ``KEY3`` write completing on
+       the first and on the second core edge after the pin falls
+       (``key_write_at_core_reset``)
    * - ``+test=reg_reset``
      - Register reset in mid-traffic asserted 50 ps before a ``reg_clk_out``
        edge, and 10 ps and 200 ps before and 10 ps after one (S6), register
@@ -240,6 +256,13 @@ id PASS``:
      - ``directed``
      - At version 1, cached after an advance and refilled after a spill, a
        scrubbed read fails and a zero sector with its MAC passes.
+   * - ``scrubbed_rows``
+     - ``directed``
+     - Four bursts of 48 reads, each burst parked on one fill of a cold
+       region behind a table delay of 40 cycles, so the 48 sectors fill the
+       12 rows of all four slices: zero sectors with zero tags at version 0
+       pass, and at version 1, with one data bit or with one tag bit set they
+       fail. See Reaching every table row.
    * - ``scrubbed_integrity``
      - ``tamper_fill``
      - After the R7 cases, a scrubbed read of a cached region passes, reads
@@ -274,6 +297,42 @@ other eight runs pass. The base bench's ``basic`` run fails on the ECO RTL
 at ``scrubbed_read``. In ``workload`` both rates are 1,000 sectors per 1,000
 cycles, and all 13,032 responses of the mix, about 1,600 of them scrubbed
 reads at version 0, match the model.
+
+Reaching every table row
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Rows cannot be seen at the ports, so the bursts of ``scrubbed_rows`` are
+built so that the allocation rules leave one outcome. Each burst starts from
+a drained engine, where every slice has 12 credits and 12 free rows. The 48
+reads go to one cold region at a table delay of 40 cycles, so all of them
+miss, park on the same fill and hold their rows until it returns. A sector
+is dealt only against a credit and no row frees before the fill, so the 48
+sectors take the 48 rows. The dealer goes round the slices, and a slice
+takes its lowest free row, so sector ``i`` lands in row ``i div 4`` of slice
+``(p + i) mod 4``, where ``p`` is the dealer's pointer at the start. Every
+row of every slice gets one sector for any ``p``. The case checks what this
+argument needs: all 48 reads answer with the expected status, and the first
+answers more than 28 cycles after the last was accepted (a deal follows its
+acceptance within 3 cycles and a result leaves the ring 25 cycles after the
+fill). The gap measured 585 to 589 cycles. With the burst's region warmed
+first, as a bad input, the reads hit, rows are reused and the check fails
+with a gap of -14 cycles.
+
+Before each burst four reads of another cold region park in row 0 of every
+slice and resume alone, so each slice offers the burst's rows to the ring
+from row 1 on. Rows 7 to 11 then enter the ring about 25 cycles later,
+while 24 reads of a cached region at the other version are dealt, so a row
+whose version register loads in every cycle takes a wrong version.
+
+Power of the two revisions
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO bench's ``workload`` run goes on after the base traffic with the
+scrubbed mix, so over the whole run its activity is not the base's. The
+power settings of all five sign-off configurations end the power window at
+``FIGURE workload_end_ns``, which both benches print at the end of the base
+traffic (29,645 ns), so both revisions are measured on the same requests
+from the same start.
 
 Review cases
 ------------
@@ -496,27 +555,31 @@ Measured figures
      - 87 cycles
      - ``+test=directed``, Verilator and four-state simulator
    * - Time of all twelve runs
-     - 24.8 s
-     - Verilator, one thread each, without the build, as reported by
-       ``tb/run.sh`` while other sign-off runs shared the machine
+     - 22.2 s
+     - Verilator, as the sign-off's bench check measured it in the slice's
+       run of ``signoff-7`` while other sign-off runs shared the machine
+       (``rtl_simulation_s``; 29.1 s in release 1.0's run ``release-1``)
    * - Time of all twelve runs
-     - 17.2 s
+     - 14.8 s
      - Four-state simulator, as reported by ``tb/run.sh``
-   * - Mutants caught, ``mie_top``
-     - 28 of 30, 19 of 20 in control logic
-     - Sign-off mutant check, 765 s with four jobs (see Mutants)
-   * - Mutants caught, ``mie_slice``
-     - 27 of 30, 20 of 20 in control logic
-     - Sign-off mutant check, 407 s with four jobs
-   * - Mutants caught, ``mie_version``
-     - 26 of 30, 18 of 20 in control logic
-     - Sign-off mutant check, 340 s with four jobs
+   * - Advance answered, block otherwise idle
+     - 8 to 10 cycles
+     - ``+test=latency`` (``advance_answer``), against at least 8
+   * - Longest response in a full-rate hit stream
+     - 38 cycles
+     - ``+test=latency`` (``stream_latency``), against at most 40
+   * - Last response to ``STATUS.BUSY`` read as 0 after one spill
+     - 544 cycles
+     - ``+test=evict`` (``busy_after_spill``), table delay 12 cycles
+   * - Mutants caught
+     - see Mutants
+     - Sign-off mutant checks of ``signoff-7``
    * - Line coverage
-     - 100 % (1,047 of 1,047)
-     - Sign-off coverage check, all twelve runs
+     - 100 % (1,049 of 1,049; 1,054 of 1,054 on the ECO RTL)
+     - Sign-off coverage check of the tops, all twelve runs, ``signoff-7``
    * - Branch coverage
-     - 100 % (563 of 563)
-     - Sign-off coverage check, all twelve runs
+     - 100 % (563 of 563, also on the ECO RTL)
+     - Sign-off coverage check of the tops, all twelve runs, ``signoff-7``
 
 The coverage check lists nothing as uncovered, and the sign-off configuration
 has no coverage exclusions. Two points in constant functions are not counted.
@@ -532,25 +595,153 @@ The mutant check of the sign-off configuration draws 30 mutants over all
 modules and 20 in control logic, with the default seed, against bars of 26 and
 14. The slice and the version partition are checked where they stand in this
 bench, so their mutants are drawn inside ``u_slice0`` and ``u_version`` and
-every run is repeated on each of them.
+every run is repeated on each of them. The ECO configurations draw from the
+patched RTL, so their draws differ from the base's in a few mutants and in
+numbering.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - All modules
-     - Control logic
+   * - Configuration
+     - Release 1.0, all modules
+     - Release 1.0, control logic
+     - Release 1.0.1, all modules
+     - Release 1.0.1, control logic
    * - ``mie_top``
      - 28 of 30
      - 19 of 20
+     - 30 of 30
+     - 20 of 20
    * - ``mie_slice``
+     - 27 of 30
+     - 20 of 20
      - 27 of 30
      - 20 of 20
    * - ``mie_version``
      - 26 of 30
      - 18 of 20
+     - 29 of 30
+     - 19 of 20
+   * - ``mie_slice-eco``
+     - 26 of 30
+     - 19 of 20
+     - 27 of 30
+     - 20 of 20
+   * - ``mie_top-eco``
+     - 28 of 30
+     - 19 of 20
+     - 30 of 30
+     - 20 of 20
 
-These are caught by tests written for them:
+The release 1.0 figures are from the release runs (``release-1``), the
+release 1.0.1 figures from the sign-off runs of ``signoff-7``. Each
+configuration's ``mutants/mutants.csv`` lists every mutant with its place,
+change and verdict, and ``mutants/runs/N.log.cmd`` repeats its last run.
+
+Survivors answered by a test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every survivor of release 1.0 was repeated on a mutant bench rebuilt from
+the new testbench with the sign-off's own mutated RTL. Each of these failed
+there, and with no mutant selected all twelve runs passed. Numbers are those
+of the release runs' draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes at the ports
+     - Caught by
+   * - ``mie_top`` 5, ``mie_top-eco`` 5: ``answer_valid`` stuck at 1 in the
+       intake's ``answer_match``
+     - While the version pipeline is idle the answer lines carry the ticket
+       counter, so the intake matches an advance's ticket in the cycle after
+       it launches the lookup. The OK then leaves 4 to 6 cycles after
+       acceptance instead of 8 to 10. Results are the same.
+     - ``latency``, case ``advance_answer``. Eight advances after idle gaps,
+       four of cached and four of uncached regions, must each be answered no
+       earlier than the 8th edge (rule in the interface document, Latency
+       and rate). With the mutant all eight fail.
+   * - ``mie_top`` 13, ``mie_top-eco`` 13: dealer ``pointer[1]`` stuck at 1
+     - Slices 2 and 3 take every sector while they have credit, twice their
+       share in a full-rate stream, and their sectors wait for the ring.
+       Results and the sustained rate are the same.
+     - ``latency``, case ``stream_latency``. 400 hits at one request per
+       cycle must each be answered by the 40th edge (interface document,
+       Latency and rate). The longest is 38 cycles without the mutant and
+       73 with it.
+   * - ``mie_top`` 94, ``mie_top-eco`` 95: bit 1 of the reset value of
+       ``u_control.settle`` inverted
+     - The key strobes are taken on the first core edge after a core reset.
+       A key write whose ``axi_bvalid`` rises on the first or second core
+       edge after ``core_rst_n`` falls then counts toward ``KEY_LOADED``,
+       because the register clock stops before its strobe drops.
+     - ``core_reset``, case ``key_write_at_core_reset``. ``KEY3`` is written
+       so that it completes on edge 2, then on edge 1, and after each reset
+       ``KEY0`` to ``KEY2`` must leave ``KEY_LOADED`` at 0 (interface
+       document, Arming). With the mutant ``STATUS`` reads 0x4 both times.
+   * - ``mie_version`` 13: ``~advance_in_s1`` stuck at 1 in ``step_ok``
+     - The term is not redundant, as this document used to say. An advance
+       reaches stage 1 two cycles after its launch, when
+       ``advance_ready_delayed`` is low again. If a fill completes in the
+       cycle before the launch, its install follows the advance into stage
+       2 and reloads the write buffer before the advance's write is stored,
+       so the new version is lost and later writes of the region are tagged
+       with the old one.
+     - ``directed``, case ``advance_at_install``. A cached region is
+       advanced at 14 offsets after a fill's top-node read, at three phases
+       each, with a write of the region right behind, whose tag the
+       scoreboard checks.
+   * - ``mie_version`` 10: ``s2_kind == KIND_LOOKUP`` stuck at 1 in
+       ``s2_lookup``
+     - A retried miss also sends a lookup answer with ticket 0 and
+       ``ver_hit`` at 0, one cycle ahead of the answer to the lookup launched
+       in the retry's slot. If that lookup has ticket 0, its sector parks on
+       the retried miss's handle and is resumed with the other region's
+       version.
+     - ``evict``, case ``retry_ticket``. One set keeps four misses pending
+       and one waiting, so every install lets the waiting miss retry while
+       writes of a cached region at version 1 stream past. Each of 64 rounds
+       launches 41 lookups, so the lookup in the retry's slot takes every
+       ticket once, and the write with ticket 0 gets the wrong tag.
+   * - ``mie_version`` 22: miss-table entry 3's compare in ``set_waiting``
+       stuck at 0
+     - A waiting miss in entry 3 is not seen, so a newer miss of its set can
+       take the way that an install frees, between the install and the
+       waiting miss's retry. After three such overtakes the newer read is
+       answered first, which breaks the ordering rule for a set whose ways
+       are all pending (interface document, Versions and ordering).
+     - ``evict``, case ``waiting_order``. Misses of other sets are placed so
+       that the waiting miss takes entry 3 with five entries in use, and a
+       newer miss of the set is sent 18 to 23 cycles after each of the first
+       three top-node reads. C1 could not catch it, because its waiting miss
+       is never in entry 3 and its six busy entries hold the newer lookup
+       back until after the retry.
+   * - ``mie_version`` 108: the value after ``if (!core_rst_n)`` stuck at 0
+       in ``stat_busy``
+     - ``STATUS.BUSY`` reads 0 while a dirty region evicted by an answered
+       read is still being written back.
+     - ``evict``, case ``busy_after_spill``. After the evicting read's
+       response ``STATUS.BUSY`` must read 1, then 0, after which the table
+       port stays idle and ``CNT_SPILLS`` has grown by one (interface
+       document, Registers). The first read of 0 comes 544 cycles after the
+       last response.
+   * - ``mie_slice-eco`` 22: ``row[10].zero_version`` stuck at 1
+     - A scrubbed read finishing in row 10 passes at any version.
+     - ``directed``, case ``scrubbed_rows_version``. Sector 40 of the burst
+       at version 1 lands in row 10 of slice 0 and passes.
+   * - ``mie_slice-eco`` 105: ``hit_here`` stuck at 1 in the enable of
+       ``row[11].u_version_gate``
+     - Row 11 loads its version and ``zero_version`` in every cycle from the
+       shared answer bus, so a read in row 11 is checked at another region's
+       version. The base bench catches the same mutant in ``basic`` only
+       because its random traffic happens to pass another version's answer
+       while a row-11 hit waits. The ECO cases shift that traffic.
+     - ``directed``, cases ``scrubbed_rows_pass`` and
+       ``scrubbed_rows_version`` (see Reaching every table row). Sector 44,
+       in row 11 of slice 0, gets the wrong status in both.
+
+Earlier tests written for mutants:
 
 .. list-table::
    :header-rows: 1
@@ -583,81 +774,79 @@ These are caught by tests written for them:
      - ``latency``. F then replaces D instead of C in the untouched set, and
        the re-read of D gives a tenth miss where nine are expected.
 
-These survive:
+Survivors
+~~~~~~~~~
+
+These survive, each for the reason given. None changes a result at the
+ports, and no rule that a user of the block relies on depends on what they
+change.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no run catches it
-   * - ``answer_valid`` stuck at 1 in the intake's ``answer_match``
-     - The intake then takes whatever ticket sits on the answer lines as the
-       advance's answer. When idle those lines carry the ticket counter, so
-       after a gap the advance's OK leaves after 4 to 5 cycles instead of 8 to 9
-       (measured with ``latency``). The lookup has already been issued, and the
-       next advance still waits for the version partition, so every version
-       is the same. Only the response time changes, and the interface
-       document gives no latency for an advance.
-   * - Dealer pointer bit 1 stuck at 1
-     - Each search starts at slice 2 or 3, so slices 0 and 1 take sectors only
-       when both others are out of credit. Every slice gives the same result
-       in the same number of cycles, and the sustained rate stays at 1000
-       sectors per 1,000 cycles.
-   * - Settle count starting at 2 instead of 0
-     - Arming is allowed two core cycles earlier after a core reset, and a key
-       strobe is taken on the first edge after it. ``KEY_LOADED`` is cleared
-       in the reset and needs four register writes afterwards, so arming
-       cannot come earlier. From the RTL, a strobe can still be high on that
-       first edge only when its key write was accepted after ``core_rst_n``
-       fell, which the interface document treats as in flight.
-   * - Slice 0, row 0's data-written flag stuck at 1 where a hit in the
-       answer register is offered to the head
-     - A hit on row 0 can then enter the ring before its data is in the SRAM.
-       Its absorption read comes 11 cycles after the load. In those cycles
-       the five other ring positions read at most once each, and at most five
-       deals wait ahead of it in the write buffer, so at six round units the
-       write always lands before the read. Only the load moves earlier.
-   * - Slice 0, ``ver_fail`` of the answer register stuck at 0
-     - A failed fill answer then resumes its parked rows instead of failing
-       them. The version partition sends ``ver_fail`` only after it has set
-       the integrity error, which reaches the slices within a few cycles,
-       and a resumed sector's result is loaded at least 25 cycles later. That
-       result has status 1 and a zero tag, the same as a failed row's, so
-       only the response time changes.
-   * - Slice 0, turn pointer bit 7 stuck at 1
-     - After a reset, and after any pick above row 7, the search starts at
-       row 8 instead of after the row taken last. The order among ready rows
-       changes, but a ready row is still passed over only by the few rows
-       above row 7 (87 cycles longest in ``ready_turns``, as without the
-       mutant), and responses leave in any order.
-   * - Version partition, ``s2_lookup`` taken for every operation in stage 2
-     - A retried miss then also sends a lookup answer with ticket 0 and
-       ``ver_hit`` at 0. A sector holds ticket 0 in its slice only until its
-       own answer arrives, so the extra answer is taken only when the retry's
-       slot comes in the cycle just before a lookup with ticket 0, which no
-       run arranges. An advance with ticket 0 would only answer earlier.
-   * - Version partition, ``~advance_in_s1`` stuck at 1 in ``step_ok``
-     - An advance in stage 1 was launched after a cycle with
-       ``lkp_advance_ready`` high, so ``advance_ready_delayed`` already holds
-       the install back in that cycle. The term is redundant.
-   * - Version partition, bit 1 of one partial sum of ``handles_used`` stuck
-       at 1
-     - The count of busy handles then reads up to two high, which only holds
-       lookups back earlier when handles run short. ``handles_full`` still
-       passes with every read at its own version.
-   * - Version partition, ``set_waiting`` never set
-     - A new miss of a set could then take a way ahead of a miss of the set
-       that already waits, but only if it reaches the compare stage between
-       an install and the waiting miss's retry. C1, tried outside the runs at
-       every offset from 0 to 80 cycles after the top-node read, gives the
-       same response times with and without the mutant.
+   * - ``mie_slice`` 0, ``mie_slice-eco`` 0: slice 0, row 0's ``written``
+       stuck at 1 in ``hit_here & written`` (``fresh_rows``)
+     - A hit on row 0 can then enter the ring while its deal data is still
+       in the write buffer, but the absorption read never overtakes the
+       write. The deal reaches the row at least one cycle before the
+       version answer, because an answer matches only a waiting row. The
+       read comes 11 cycles after the load, so the write has at least 12
+       port cycles. The buffer holds at most six deals, its own included,
+       and the five other ring positions read at most once each in those
+       cycles, which leaves seven cycles for six writes. Only the response
+       can leave earlier, and the interface document bounds hit latency from
+       above only, which is all a controller needs.
+   * - ``mie_slice`` 3, ``mie_slice-eco`` 3: slice 0, ``ver_fail_q`` stuck
+       at 0
+     - It changes no output, although the proof did not finish within the
+       sign-off's time. The version partition sets ``ver_fail`` from its own
+       integrity flag, and that flag reaches the rows through the top's
+       control register and the slice's ``cfg_integrity_q``, two registers
+       like the answer's. A failing fill answer and ``cfg_integrity`` so
+       reach a parked row in the same cycle, and the ``cfg_integrity`` term
+       fails the row before the resume is looked at. Both flags clear only
+       in a core reset. Tried outside the runs with the mutation put in by
+       hand, eight sectors parked on a failed leaf check, two in each slice,
+       were answered in the same cycles with and without it. The reason
+       that this document gave before (a later answer through the ring)
+       was wrong.
+   * - ``mie_slice`` 20, ``mie_slice-eco`` 21: slice 0, bit 7 of the reset
+       value of the turn pointer ``last_load`` stuck at 1
+     - After a core reset the first search of the ready rows starts at row 8
+       instead of row 0, and from the first pick on the pointer loads as
+       usual. Rows are taken lowest first, so rows 8 to 11 are in use only
+       when eight rows are, and the change is one reordering among ready
+       rows. The longest waits in ``ready_turns`` were 77, 64, 76, 78, 87,
+       87, 66 and 66 cycles with it against 77, 64, 82, 82, 87, 87, 66 and 66
+       without it (limit 150). Responses may leave in any order.
+   * - ``mie_version`` 16: bit 1 of one partial sum of ``handles_used``
+       stuck at 1
+     - The count of busy handles reads two high whenever handles 0 to 9 hold
+       0, 1, 4, 5, 8 or 9 busy ones, and lookups are held back a little
+       earlier when handles run short. No response changes. The requests
+       accepted before the first fill returned, at a table delay of 400
+       cycles, were the same with and without the mutant in four patterns
+       (10 of 10 reads of uncached regions, 8 of 10 regions with an advance
+       and a read, 1 of 10 with two advances and a read, 8 of 40 in the
+       ``handles_full`` pattern). The interface document says only that
+       misses and advances of uncached regions may stall the intake. A
+       figure for misses in flight would bind the handle pool, an internal
+       size, and the stall point depends on the lookups in the pipeline, so
+       a controller cannot plan on it, and no rule was added.
+   * - ``mie_version`` 95 (control logic): ``table_hit`` stuck at 0 in
+       ``hit``
+     - Redundant. A region in the miss table missed when it was compared,
+       so no way that was not pending held its tag then. Its tag is written
+       to a way only by its own install, in the cycle in which its entry is
+       freed. A way that still holds the region's old tag was taken as a
+       victim by another miss and stays pending until that miss installs,
+       which replaces the tag in the same cycle. So ``any_hit`` is never 1
+       while ``table_hit`` is 1.
 
-Of the control draw, the version partition also keeps two survivors.
-``table_hit`` stuck at 0 in ``hit`` changes nothing, because a region in the
-miss table has no valid way that is not pending. ``stat_busy`` held at 0
-leaves ``STATUS.BUSY`` to the intake, dealer and merge, which are busy
-whenever a request is in flight, and that is all the interface document says
-of the bit.
+The sign-off runs of release 1.0.1 (``signoff-7``) left exactly these
+survivors and no other.
 
 Open questions in the specification
 -----------------------------------
@@ -691,7 +880,6 @@ four-state simulator, with the register-reset check judging ``axi_bvalid`` and
 
 These are not covered:
 
-- More than two outstanding requests with one ID.
 - The exact cycle of R2, a lookup in the cycle before a fill installs. The
   install cycle is not visible at the ports, so ``directed`` sweeps the table
   delay instead.
