@@ -80,3 +80,8 @@ signoff-7,mie_slice_eco,sign-off (whole run; SIGNOFF PASS),0.063,0.000,0.011,not
 signoff-7,mie_top,sign-off (whole run; SIGNOFF PASS),0.013,0.000,0.011,not recorded,0,2901
 signoff-7,mie_top_eco,sign-off (whole run; SIGNOFF PASS),0.013,0.000,0.011,not recorded,0,2901
 checks-7,all,own checks of both revisions on the signoff-7 build (all passed; flat timing),0.022,0.000,0.013,not recorded,not run,not recorded
+release-2,mie_slice,release run on the signoff-7 build (SIGNOFF PASS),0.065,0.000,0.011,not recorded,0,4637
+release-2,mie_version,release run on the signoff-7 build (SIGNOFF PASS),0.041,0.000,0.012,not recorded,0,3866
+release-2,mie_slice_eco,release run on the signoff-7 build (SIGNOFF PASS),0.063,0.000,0.011,not recorded,0,4658
+release-2,mie_top,release run on the signoff-7 build (SIGNOFF PASS),0.013,0.000,0.011,not recorded,0,2901
+release-2,mie_top_eco,release run on the signoff-7 build (still running when committed),not recorded,not recorded,not recorded,not recorded,not recorded,not recorded
