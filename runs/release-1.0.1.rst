@@ -114,9 +114,12 @@ Results
    * - ``release-2``
      - ``make release`` commands on the ``signoff-7`` build: the partitions'
        release runs with 2 cores each while the tops' sign-off ran, the base
-       top's with 9 cores once its sign-off had ended, the ECO top's with 7
-       once its own had ended
-     - SIGNOFF PASS on ``mie_slice``, ``mie_version``, ``mie_slice-eco`` and ``mie_top``; each record check compared the run's figures with ``runs/signoff.csv`` and passed. The release run of ``mie_top-eco`` had not finished when this record was committed
+       top's with 9 cores once its sign-off had ended, the ECO top's with 14
+       (00:00 to 00:43 the next day, on the same build, after a first start
+       with 7 cores was stopped in its DRC at the end of a session)
+     - SIGNOFF PASS at all five configurations, each record check comparing
+       the run's figures with ``runs/signoff.csv``; mutants in the ECO
+       top's release run 30 of 30 and 20 of 20
 
 Setup at the slow corner (SS), hold at the fast corner (FF), with
 extracted parasitics, from ``signoff-7``. Every figure here and every
@@ -217,9 +220,7 @@ Release runs::
     SIGNOFF PASS mie_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS mie_version: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS mie_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-
-The release run of ``mie_top-eco`` had not ended when this record was
-committed.
+    SIGNOFF PASS mie_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Not judged by the sign-off and left as in release 1.0: DRC reads 217 of
 the top's 1,081 windows, and 202,620 markers (202,757 at the ECO top) of

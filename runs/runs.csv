@@ -84,4 +84,4 @@ release-2,mie_slice,release run on the signoff-7 build (SIGNOFF PASS),0.065,0.00
 release-2,mie_version,release run on the signoff-7 build (SIGNOFF PASS),0.041,0.000,0.012,not recorded,0,3866
 release-2,mie_slice_eco,release run on the signoff-7 build (SIGNOFF PASS),0.063,0.000,0.011,not recorded,0,4658
 release-2,mie_top,release run on the signoff-7 build (SIGNOFF PASS),0.013,0.000,0.011,not recorded,0,2901
-release-2,mie_top_eco,release run on the signoff-7 build (still running when committed),not recorded,not recorded,not recorded,not recorded,not recorded,not recorded
+release-2,mie_top_eco,release run on the signoff-7 build (SIGNOFF PASS; a first start stopped in drc at the end of a session),0.013,0.000,0.011,not recorded,0,2901
