@@ -34,7 +34,11 @@ FLOW_IMPORT_INPUTS   = $(call FLOW_NETLIST,$1) $(sort $(wildcard $(FLOW_SDC_DIR)
                        $(call FLOW_ABSTRACTS,$1)
 FLOW_FLOOR_INPUTS    = $(call FLOW_STAMPS,$1)/import $(FLOW_ROOT)/flow/$1/config.mk $(FLOW_ROOT)/flow/$1/plan.tcl \
                        $(addprefix $(FLOW_ROOT)/flow/scripts/,scan_swap.tcl macros.tcl pdn.tcl)
-FLOW_PLACE_INPUTS    = $(call FLOW_STAMPS,$1)/floorplan $(addprefix $(FLOW_ROOT)/flow/scripts/,pins.tcl scan_stitch.tcl spares.tcl write_def.tcl dont_use.tcl port_buffers.tcl) $(FLOW_ROOT)/tools/net_layers.tcl $(FLOW_ROOT)/tools/place_pre.tcl
+FLOW_PLACE_INPUTS    = $(call FLOW_STAMPS,$1)/floorplan $(addprefix $(FLOW_ROOT)/flow/scripts/,pins.tcl scan_stitch.tcl spares.tcl write_def.tcl dont_use.tcl port_buffers.tcl) $(FLOW_ROOT)/tools/net_layers.tcl $(FLOW_ROOT)/tools/place_pre.tcl $(call FLOW_LEVEL_HOOKS,$1)
+# a level's own hook scripts, besides its plan, and the estimates that
+# they read
+FLOW_HOOK_FILES      = $(sort $(filter-out %/plan.tcl,$(wildcard $(FLOW_ROOT)/flow/$1/*.tcl)))
+FLOW_LEVEL_HOOKS     = $(if $(call FLOW_HOOK_FILES,$1),$(call FLOW_HOOK_FILES,$1) $(FLOW_ROOT)/tools/estimates.tcl)
 FLOW_CHECK_INPUTS    = $(call FLOW_STAMPS,$1)/place $(FLOW_ROOT)/flow/scripts/check_place.tcl \
                        $(FLOW_ROOT)/scripts/check_floorplan.py
 
@@ -105,7 +109,7 @@ $(FLOW_BUILD_ROOT)/%/stamps/check: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
 # Clock tree from the placement, then its skew, latency and slack.
 $(FLOW_BUILD_ROOT)/%/stamps/cts: $(FLOW_BUILD_ROOT)/%/stamps/place FORCE
 	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/place $(addprefix $(FLOW_ROOT)/flow/scripts/,cts_pre.tcl cts_post.tcl scan_leaf_order.tcl clock_sources.tcl report_cts.tcl) $(FLOW_ROOT)/tools/case_ports.tcl \
-	    $(FLOW_ROOT)/flow/$*/config.mk $(FLOW_ROOT)/flow/$*/plan.tcl, \
+	    $(FLOW_ROOT)/flow/$*/config.mk $(FLOW_ROOT)/flow/$*/plan.tcl $(call FLOW_LEVEL_HOOKS,$*), \
 	  $(call FLOW_ORFS,$*) do-4_1_cts do-4_cts && \
 	  $(call FLOW_WRITE_DEF,$*,4_cts) && \
 	  $(call FLOW_ORFS,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_cts.tcl RUN_LOG_NAME_STEM=4_report \
@@ -184,7 +188,7 @@ FLOW_LOG = $(call FLOW_BUILD,$1)/logs/asap7/$1/base/$2.log
 FLOW_REPORTS = $(call FLOW_BUILD,$1)/reports/asap7/$1/base
 
 $(FLOW_BUILD_ROOT)/%/stamps/grt: $(FLOW_BUILD_ROOT)/%/stamps/cts FORCE
-	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/cts $(addprefix $(FLOW_ROOT)/flow/scripts/,grt_post.tcl report_slack.tcl), \
+	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/cts $(addprefix $(FLOW_ROOT)/flow/scripts/,grt_post.tcl report_slack.tcl) $(call FLOW_LEVEL_HOOKS,$*), \
 	  $(call FLOW_ORFS,$*) POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/scripts/grt_post.tcl do-5_1_grt > /dev/null && \
 	  grep -B1 -A12 "GRT-0096" $(call FLOW_LOG,$*,5_1_grt) | tail -14 > $(call FLOW_BUILD,$*)/grt.rpt && \
 	  cat $(call FLOW_REPORTS,$*)/5_1_grt_slack.rpt >> $(call FLOW_BUILD,$*)/grt.rpt && \

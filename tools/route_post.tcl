@@ -5,10 +5,22 @@
 # top-grt-3), on 145 um of M7 from stage 2 to the north pins. The routed
 # repair extracts the wires, resizes and buffers, and routes its changes.
 # Sign-off of that layout found 24 inputs of the table port 1.8 ps short of
-# hold at the fast corner, after three hold buffers each, so hold repair
-# here keeps 20 ps in hand.
+# hold at the fast corner, after three hold buffers each, and hold repair
+# here kept 20 ps in hand. That miss came from the reference pin that the
+# SDC carried from the clock tree stage. With the SDC read again on the
+# extracted wires, sign-off's hold slack at the fast corner was at most 6.4
+# ps under this repair's for every endpoint under 35 ps, and at most 0.9 ps
+# under it for those under 25 ps (run top-hold-4, see the Floorplan
+# document, Clock plan), so the repair keeps 10 ps in hand.
+# The port budgets count from the mean clock arrival on the extracted
+# wires, as at sign-off: the reference pin that the global route's SDC
+# carried was chosen on that stage's estimate.
+source [file join [file dirname [info script]] estimates.tcl]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set ::clock_tree_built 1
+source $::env(MIE_SDC_FILE)
 set_propagated_clock [all_clocks]
-repair_routed_timing -setup_margin 5 -hold_margin 20 \
+repair_routed_timing -setup_margin 5 -hold_margin 10 \
   -extract_args "-ext_model_file $::env(RCX_RULES)"
 
 # The top's first complete route ended with one M6 short and its V6 cut
