@@ -11,3 +11,12 @@ source [file join [file dirname [info script]] mie_top.func.sdc]
 # so that hold repair gives them that much more delay. Sign-off reads the
 # mode files without this line.
 set_input_delay -clock reg_clk_out -min -60 [get_ports -filter "direction == input" axi_*]
+
+# scan chain 6 hold, padded for shift
+# Chain 6 starts in the register domain, and its scan input is counted from
+# reg_clk's mean arrival in functional mode but from core_clk's in shift,
+# where the domain runs on core_clk through the mux and the register tree.
+# With the routed repair keeping 10 ps in hand, sign-off found its first
+# flop 2.4 ps short of hold in shift at the fast corner (run top-hold-6).
+# Here it may arrive 60 ps early, as the axi_ inputs may.
+set_input_delay {*}[at_mean_arrival reg_clk] -min -60 [get_ports {scan_in[6]}]

@@ -57,9 +57,16 @@ export SKIP_REPORT_METRICS   = 1
 # clock tree: stock builder, balanced to the partitions' clock latency from
 # their views, then repair with the port budgets read again against the tree
 export PRE_CTS_TCL            = $(MIE_FLOW_SCRIPTS)/cts_pre.tcl
-export POST_CTS_TCL           = $(MIE_FLOW_SCRIPTS)/cts_post.tcl
+export POST_CTS_TCL           = $(MIE_ROOT)/flow/mie_top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired after routing alone, on extracted wires, where the
+# routed repair (tools/route_post.tcl) keeps the margin; see
+# hold_repair.tcl and the Floorplan document, Clock plan
+export HOLD_SLACK_MARGIN      = 0
+export MIE_HOLD_BEFORE_ROUTE  = 0
+
+# global route: repair with the SDC read again on its estimate
+export PRE_GLOBAL_ROUTE_TCL   = $(MIE_ROOT)/flow/mie_top/grt_pre.tcl
 
 # routing: the router's finishing pass on the markers that its rounds leave
 export POST_DETAIL_ROUTE_TCL  = $(MIE_ROOT)/tools/route_post.tcl

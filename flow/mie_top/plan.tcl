@@ -106,6 +106,27 @@ namespace eval ::mie {
   # sign-off (run top-noise-1), so the clock tree stage repairs it.
   variable repair_case_ports 1
 
+  # Registers that capture input ports, in groups that share a clock
+  # buffer of their own higher up the tree, so that they see core_clk a lead
+  # (ps, slow corner) before the mean arrival of its registers: the table
+  # port's response registers, behind their gate, and its flags take its
+  # answer, and feed only the version partition, whose pins have 60 ps of
+  # hold slack at the fast corner. The intake's head and skid registers are
+  # left on the tree: with the dealer's registers, which take their data,
+  # they are 46% of core_clk's registers, so the mean, and with it the port
+  # budgets' reference, moved two thirds of the way with them (run
+  # top-hold-5; see the Floorplan document, Clock plan).
+  variable early_clock_gates {
+    {core_clk 40 {u_table_port.u_response_gate.u_cell u_table_port.walker_rsp_valid*}}
+  }
+
+  # Inputs whose stems take one delay cell before hold repair: the delay
+  # cell, then port patterns (port_delays.tcl)
+  variable port_delays {
+    HB4xp67_ASAP7_75t_R
+    {mc_req_data* mc_req_tag* mc_req_addr* mc_req_id* mc_req_op* mc_tbl_rsp_data* axi_wdata* axi_awaddr* axi_araddr* axi_wstrb*}
+  }
+
   # Registers that make a generated clock: pattern, the generated clock, and
   # the clock whose registers it must meet. The tree builder clocks the
   # divider like any register, at the leaves, and reg_clk's own tree comes
