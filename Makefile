@@ -182,6 +182,8 @@ power-sources: final-mie_top
 # Cells of each final layout by origin: synthesis, repair, clock tree and
 # physical-only cells; at the top also the repair cells of each bus
 CENSUS_PARTITIONS = $(addprefix --partition ,u_slice0 u_slice1 u_slice2 u_slice3 u_version)
+# bounds at the top from the specification's Measured size (release 1.1)
+CENSUS_BOUNDS_mie_top = --max-hold 1200 --max-placed 18000
 
 .PHONY: census
 census: $(addprefix final-,$(SIGNOFF_LEVELS))
@@ -189,7 +191,7 @@ census: $(addprefix final-,$(SIGNOFF_LEVELS))
 	@for level in $(SIGNOFF_LEVELS); do \
 	  echo "== $$level"; \
 	  python3 scripts/cell_census.py --def build/$$level/final/$$level.def --netlist build/$$level/synth/$$level.v \
-	    $$( [ $$level = mie_top ] && echo "$(CENSUS_PARTITIONS)" ) --json build/census/$$level.json || exit 1; \
+	    $$( [ $$level = mie_top ] && echo "$(CENSUS_PARTITIONS) $(CENSUS_BOUNDS_mie_top)" ) --json build/census/$$level.json || exit 1; \
 	done
 
 # Pictures of the final layouts for the documents, cells coloured by unit

@@ -14,7 +14,7 @@ ADDED_CLASSES = [
     ("physical", "tap", r"TAP_"),
     ("physical", "spare", r"spare_"),
     ("clock", "clock tree", r"(clkbuf_|clkload|cts_|clock_)"),
-    ("repair", "hold", r"hold\d"),
+    ("repair", "hold", r"hold(_port)?\d"),
     ("repair", "setup", r"(rebuffer|split|remap|clone|gate_clone)\d"),
     ("repair", "slew and load", r"(load_slew|max_length|wire|fanout|max_cap)\d"),
     ("repair", "port buffer", r"(input|output)\d"),
@@ -164,6 +164,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--partition", action="append", default=[], help="instance of a partition block")
     parser.add_argument("--json")
+    parser.add_argument("--max-hold", type=int, help="bound on the hold repair cells")
+    parser.add_argument("--max-placed", type=int, help="bound on the placed cells as sign-off counts them")
     args = parser.parse_args()
 
     components, nets = read_def(args.def_path)
@@ -187,6 +189,8 @@ def main():
         "fillers": kinds["filler"],
     }
     counts["placed, without fillers"] = len(components) - blocks - kinds["filler"]
+    # as the sign-off counts placed cells: without fillers, taps and end caps
+    counts["placed, as sign-off counts"] = counts["placed, without fillers"] - kinds["tap"] - kinds["end cap"]
     for key, value in counts.items():
         print(f"{key:28s} {value:8d}")
     report = {"counts": counts}
@@ -200,7 +204,17 @@ def main():
     if args.json:
         with open(args.json, "w") as handle:
             json.dump(report, handle, indent=1)
-    return 0
+    status = 0
+    for name, bound, value in (("hold repair", args.max_hold, counts["hold repair"]),
+                               ("placed, as sign-off counts", args.max_placed, counts["placed, as sign-off counts"])):
+        if bound is None:
+            continue
+        if value > bound:
+            print(f"FAIL cell_census: {name} {value} over its bound of {bound}")
+            status = 1
+        else:
+            print(f"PASS cell_census: {name} {value} within its bound of {bound}")
+    return status
 
 
 if __name__ == "__main__":
