@@ -15,8 +15,16 @@
 # The port budgets count from the mean clock arrival on the extracted
 # wires, as at sign-off: the reference pin that the global route's SDC
 # carried was chosen on that stage's estimate.
+# Extraction refuses a layout with a short, so the finishing pass runs
+# first as well (run top-hold-14 left one after detailed routing), and where
+# a short remains the SDC is read again on the global route's estimate.
 source [file join [file dirname [info script]] estimates.tcl]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+set remaining [finish_route]
+utl::info FLW 990 "$remaining router markers before the routed repair"
+if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+  utl::warn FLW 989 "No extraction before the routed repair ($message); the SDC is read on the global route's estimate"
+  estimate_parasitics -global_routing
+}
 set ::clock_tree_built 1
 source $::env(MIE_SDC_FILE)
 set_propagated_clock [all_clocks]
