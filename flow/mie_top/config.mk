@@ -51,7 +51,7 @@ export PLACE_DENSITY         = 0.62
 export SLEW_MARGIN           = 15
 export PRE_GLOBAL_PLACE_TCL  = $(MIE_ROOT)/tools/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/scan_stitch.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MIE_FLOW_SCRIPTS)/port_buffers.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MIE_ROOT)/flow/mie_top/repair_pre.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # clock tree: stock builder, balanced to the partitions' clock latency from
@@ -70,3 +70,5 @@ export PRE_GLOBAL_ROUTE_TCL   = $(MIE_ROOT)/flow/mie_top/grt_pre.tcl
 
 # routing: the router's finishing pass on the markers that its rounds leave
 export POST_DETAIL_ROUTE_TCL  = $(MIE_ROOT)/tools/route_post.tcl
+export MIE_RECOVER_POWER = 100
+export MIE_RECOVER_SETUP_MARGIN = 30

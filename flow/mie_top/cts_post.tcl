@@ -9,6 +9,9 @@ source [file join $::mie_top_flow hold_repair.tcl]
 
 proc ::repair_timing_helper {args} {
   source [file join $::mie_top_flow early_gates.tcl]
+  if {[info exists ::mie::unchain_crossbar] && $::mie::unchain_crossbar} {
+    source [file join $::mie_top_flow unchain.tcl]
+  }
   if {[info exists ::mie::port_delays]} {
     source [file join $::mie_top_flow port_delays.tcl]
   }

@@ -5,4 +5,5 @@ source [file join [file dirname [file normalize [info script]]] hold_repair.tcl]
 
 proc ::repair_timing_helper {args} {
   ::mie_repair_timing -global_routing
+  ::mie_recover_power
 }

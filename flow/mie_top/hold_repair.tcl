@@ -32,6 +32,17 @@ proc ::mie_read_sdc {} {
   set_propagated_clock [all_clocks]
 }
 
+# Power recovery where MIE_RECOVER_POWER is set (percent of paths, as the
+# stock flow's RECOVER_POWER, whose own step stops on a session with two
+# corners): cells on paths with slack to spare are sized down or to a
+# higher threshold, keeping MIE_RECOVER_SETUP_MARGIN ps of setup slack.
+proc ::mie_recover_power {} {
+  if {![info exists ::env(MIE_RECOVER_POWER)] || $::env(MIE_RECOVER_POWER) == 0} {
+    return
+  }
+  repair_timing -recover_power $::env(MIE_RECOVER_POWER) -setup_margin $::env(MIE_RECOVER_SETUP_MARGIN) -verbose
+}
+
 proc ::mie_repair_timing {estimate} {
   set margins [list -setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}] \
     -hold_margin $::env(HOLD_SLACK_MARGIN)]

@@ -109,16 +109,23 @@ namespace eval ::mie {
   # Registers that capture input ports, in groups that share a clock
   # buffer of their own higher up the tree, so that they see core_clk a lead
   # (ps, slow corner) before the mean arrival of its registers: the table
-  # port's response registers, behind their gate, and its flags take its
-  # answer, and feed only the version partition, whose pins have 60 ps of
-  # hold slack at the fast corner. The intake's head and skid registers are
-  # left on the tree: with the dealer's registers, which take their data,
-  # they are 46% of core_clk's registers, so the mean, and with it the port
-  # budgets' reference, moved two thirds of the way with them (run
-  # top-hold-5; see the Floorplan document, Clock plan).
+  # port's response registers, behind their gate, take its answer and feed
+  # only the version partition, whose pins have 60 ps of hold slack at the
+  # fast corner. Sign-off's port skew limit (50 ps from the mean) bounds the
+  # lead: the response flag walker_rsp_valid, on the branch without a gate,
+  # came 151 ps early at the slow corner (run top-hold-11), so it stays on
+  # the tree. The intake's head and skid registers are left on the tree too:
+  # with the dealer's registers, which take their data, they are 46% of
+  # core_clk's registers, so the mean, and with it the port budgets'
+  # reference, moved about half way with them (run top-hold-5; see the
+  # Floorplan document, Port registers and hold).
   variable early_clock_gates {
-    {core_clk 40 {u_table_port.u_response_gate.u_cell u_table_port.walker_rsp_valid*}}
+    {core_clk 40 {u_table_port.u_response_gate.u_cell}}
   }
+
+  # The crossbar's repeater chains are taken out after the clock tree, and
+  # the setup repair puts back what a hop needs (unchain.tcl)
+  variable unchain_crossbar 1
 
   # Inputs whose stems take one delay cell before hold repair: the delay
   # cell, then port patterns (port_delays.tcl)

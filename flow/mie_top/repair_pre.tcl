@@ -1,0 +1,55 @@
+# Before the top's timing repair after placement: a buffer at every port
+# that lost its own, then the levels' step (flow/scripts/port_buffers.tcl),
+# which holds the port buffers through repair
+#
+# The timing-driven placement's repair can take a port's buffer into a
+# repeater of its own, and port_buffers.tcl holds only buffers: in run
+# top-hold-11 an inverter took the place of xb_in_data[74]'s buffer, the
+# repair after placement rebuilt it into an AND gate, and sign-off's
+# electrical check found the port meeting logic. Each signal port whose
+# first cell (an input's only load, an output's driver) is no buffer gets
+# one here, which port_buffers.tcl then holds. Clock ports are left to the
+# tree.
+
+set block [ord::get_db_block]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [string match scan_* [$bterm getName]]} {
+    continue
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {([$bterm getIoType] == "INPUT" && [$iterm isInputSignal]) ||
+        ([$bterm getIoType] == "OUTPUT" && [$iterm isOutputSignal])} {
+      lappend cells $iterm
+    }
+  }
+  if {[llength $cells] == 0 || [llength [get_clocks -quiet [$bterm getName]]] > 0} {
+    continue
+  }
+  if {[llength $cells] == 1 && [regexp {^BUF} [[[[lindex $cells 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[$bterm getIoType] == "INPUT"} {
+    set loads {}
+    foreach iterm $cells {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set options [list -load_pins $loads -buffer_name input -net_name input_net]
+  } else {
+    set options [list -load_pins [get_ports [$bterm getName]] -buffer_name output -net_name output_net]
+  }
+  # at the pin, as the placement's port buffers stand
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if {$found} {
+    set units [$block getDbUnitsPerMicron]
+    lappend options -location [list [expr {double($pin_x) / $units}] [expr {double($pin_y) / $units}]]
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R {*}$options
+  utl::info FLW 998 "[$bterm getName]: buffer put back"
+  incr added
+}
+utl::info FLW 999 "$added ports given a buffer"
+
+source [file join [file dirname [file normalize [info script]]] .. scripts port_buffers.tcl]
