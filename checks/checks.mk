@@ -189,7 +189,7 @@ checks_expect_failure = if ( $3 ) > $(call CHECKS_CASE,$1)/check.log 2>&1; then 
   echo "case $1: the check rejected the bad input, as it must"
 
 CHECKS_TEST_CASES := scan_cut scan_short reset_x vt util channels clocks clock_parasitics flat_timing eco_levels \
-  gds_stamps sdc_alone
+  gds_stamps sdc_alone census
 .PHONY: test-checks $(addprefix test-check-,$(CHECKS_TEST_CASES))
 test-checks: $(addprefix test-check-,$(CHECKS_TEST_CASES))
 
@@ -285,3 +285,14 @@ test-check-sdc_alone:
 	@$(call checks_case_folder,sdc_alone)
 	@$(call checks_expect_failure,sdc_alone,does not stand alone, \
 	  $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/check_sdc_alone.py $(CHECKS_ROOT)/constraints/mie_slice.func.sdc)
+
+# The census's bounds on the top's final layout, with a hold bound of one
+# cell under the layout's own count, which the layout then exceeds
+test-check-census:
+	@$(call checks_case_folder,census)
+	@hold=$$($(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/cell_census.py --def $(call CHECKS_DEF,mie_top) \
+	  --netlist $(call CHECKS_SYNTH,mie_top) | awk '/^hold repair/ {print $$3}'); \
+	[ -n "$$hold" ] || { echo "case census: no hold repair count"; exit 1; }; \
+	$(call checks_expect_failure,census,hold repair .* over its bound, \
+	  $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/cell_census.py --def $(call CHECKS_DEF,mie_top) \
+	    --netlist $(call CHECKS_SYNTH,mie_top) --max-hold $$((hold - 1)))

@@ -13,7 +13,7 @@ ADDED_CLASSES = [
     ("physical", "end cap", r"PHY_EDGE_ROW_"),
     ("physical", "tap", r"TAP_"),
     ("physical", "spare", r"spare_"),
-    ("clock", "clock tree", r"(clkbuf_|clkload|cts_|clock_)"),
+    ("clock", "clock tree", r"(clkbuf_|clkload|cts_|clock_|early_gate)"),
     ("repair", "hold", r"hold(_port)?\d"),
     ("repair", "setup", r"(rebuffer|split|remap|clone|gate_clone)\d"),
     ("repair", "slew and load", r"(load_slew|max_length|wire|fanout|max_cap)\d"),
