@@ -70,5 +70,3 @@ export PRE_GLOBAL_ROUTE_TCL   = $(MIE_ROOT)/flow/mie_top/grt_pre.tcl
 
 # routing: the router's finishing pass on the markers that its rounds leave
 export POST_DETAIL_ROUTE_TCL  = $(MIE_ROOT)/tools/route_post.tcl
-export MIE_RECOVER_POWER = 100
-export MIE_RECOVER_SETUP_MARGIN = 30

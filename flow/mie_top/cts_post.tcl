@@ -11,6 +11,11 @@ proc ::repair_timing_helper {args} {
   source [file join $::mie_top_flow early_gates.tcl]
   if {[info exists ::mie::unchain_crossbar] && $::mie::unchain_crossbar} {
     source [file join $::mie_top_flow unchain.tcl]
+    # slew and load first: without its repeaters a hop's slew is judged
+    # only there (sign-off read 352 ps against 320 on three stage 2 inputs
+    # in run top-hold-14, where setup repair alone followed)
+    estimate_parasitics -placement
+    repair_design_helper
   }
   if {[info exists ::mie::port_delays]} {
     source [file join $::mie_top_flow port_delays.tcl]

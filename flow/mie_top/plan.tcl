@@ -123,9 +123,12 @@ namespace eval ::mie {
     {core_clk 40 {u_table_port.u_response_gate.u_cell}}
   }
 
-  # The crossbar's repeater chains are taken out after the clock tree, and
-  # the setup repair puts back what a hop needs (unchain.tcl)
-  variable unchain_crossbar 1
+  # The crossbar's repeater chains may be taken out after the clock tree,
+  # the repair of slew and load and the setup repair then putting back what
+  # a hop needs (unchain.tcl). Off: in runs top-hold-14 and top-hold-15
+  # sign-off found slew over its limit, and then the divider's clock source
+  # buffer over it too (see runs/top-hold.rst).
+  variable unchain_crossbar 0
 
   # Inputs whose stems take one delay cell before hold repair: the delay
   # cell, then port patterns (port_delays.tcl)

@@ -6,10 +6,13 @@
 # repeater of its own, and port_buffers.tcl holds only buffers: in run
 # top-hold-11 an inverter took the place of xb_in_data[74]'s buffer, the
 # repair after placement rebuilt it into an AND gate, and sign-off's
-# electrical check found the port meeting logic. Each signal port whose
-# first cell (an input's only load, an output's driver) is no buffer gets
-# one here, which port_buffers.tcl then holds. Clock ports are left to the
-# tree.
+# electrical check found the port meeting logic. Each signal port's first
+# cell (an input's only load, an output's driver) is held here where it is a
+# buffer or an inverter (sign-off takes either); where it is logic, a buffer
+# is put at the pin and port_buffers.tcl then holds it. Clock ports are left
+# to the tree. Putting a buffer at every port whose first cell was an
+# inverter (83 ports, run top-hold-16) moved the crossbar's output buffers
+# and left four of them over the slew limit.
 
 set block [ord::get_db_block]
 set added 0
@@ -25,10 +28,16 @@ foreach bterm [$block getBTerms] {
       lappend cells $iterm
     }
   }
-  if {[llength $cells] == 0 || [llength [get_clocks -quiet [$bterm getName]]] > 0} {
+  # clocks are left to the tree, and the test ports that the SDC holds
+  # constant to repair: a held buffer at test_mode left the clock mux's
+  # input 360 ps of slew at sign-off (run top-hold-17)
+  if {[llength $cells] == 0 || [llength [get_clocks -quiet [$bterm getName]]] > 0 ||
+      [$bterm getName] in {test_mode scan_en}} {
     continue
   }
-  if {[llength $cells] == 1 && [regexp {^BUF} [[[[lindex $cells 0] getInst] getMaster] getName]]} {
+  # a buffer or an inverter that took the buffer's place is held as it is
+  if {[llength $cells] == 1 && [regexp {^(BUF|INV)} [[[[lindex $cells 0] getInst] getMaster] getName]]} {
+    [[lindex $cells 0] getInst] setDoNotTouch 1
     continue
   }
   if {[$bterm getIoType] == "INPUT"} {
