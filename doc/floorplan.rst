@@ -427,7 +427,9 @@ SRAMs a tree of their own, balanced apart from the registers. After it,
 ``flow/scripts/cts_post.tcl`` reads the SDC again with the tree built, so
 that the port budgets count from the mean arrival, hangs each SRAM's clock
 pin back on the register tree, stitches the scan chains again in leaf order
-(see Scan) and repairs setup and hold with a hold margin of 10 ps.
+(see Scan) and repairs setup and hold with a hold margin of 10 ps. The
+top's own hooks change that step and the later ones (see Port registers and
+hold, below).
 
 An SRAM's clock pin goes on the tree of the flop nearest to it, among the
 flops on the SRAM's own clock net, so that a clock gate never lies between
@@ -529,6 +531,192 @@ the ``core_clk`` tree by the difference of the two clocks' median register
 latencies (the plan's ``clock_sources``). The divider's output is then a
 clock source, which repair never pads, so its scan successor is fed through
 a buffer of its own.
+
+Port registers and hold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets (Constraints, Top ports) let an input of the controller
+and table ports change at the mean clock arrival of the top's ``core_clk``
+registers (``-min 0`` at the reference pin, the register nearest that
+mean), with 8 ps of hold uncertainty at every corner and the 5% derates.
+A register that captures an input at the mean therefore needs, in delay on
+the input's path, the derates' spread between the reference pin's early
+arrival and its own late one, the uncertainty and its hold time. The table
+gives the insertion delays that sign-off measured (mean of early and late,
+from the sign-off's extraction; median of each group).
+
+.. list-table:: ``core_clk`` insertion delay at the top's port registers, ps
+   :header-rows: 1
+
+   * - Registers
+     - FF, release 1.0.1 (``signoff-7``)
+     - FF, ``top-hold-11``
+     - SS, release 1.0.1
+     - SS, ``top-hold-11``
+   * - Mean of the 3,239 registers
+     - 239.4
+     - 237.4
+     - 437.9
+     - 434.6
+   * - Reference pin, early and late
+     - 223.1, 255.7
+     - 219.6, 255.3
+     - 402.8, 472.0
+     - 401.2, 468.0
+   * - Intake head registers (372, behind ``u_head_gate``)
+     - 234.1
+     - 234.8
+     - 434.2
+     - 434.7
+   * - Intake skid registers (372, behind ``u_skid_gate``)
+     - 233.8
+     - 234.8
+     - 434.6
+     - 435.6
+   * - Table port response registers (256, behind ``u_response_gate``)
+     - 229.0
+     - 216.9
+     - 417.5
+     - 391.6
+   * - Table port request registers (292, behind ``u_request_gate``)
+     - 227.1
+     - 228.5
+     - 416.5
+     - 418.8
+   * - Dealer registers (750, behind ``u_south_gate`` and ``u_north_gate``)
+     - 237.1
+     - 238.1
+     - 442.4
+     - 445.2
+
+So the gated port registers do not see the clock later than the mean: in
+release 1.0.1 they were 5 to 10 ps before it at the fast corner. What an
+input bit needs is the derates' spread, which does not depend on where the
+register hangs: at the fast corner the reference pin's early arrival came
+32 ps before its late one, and the path from a controller input to a skid
+register needed about 45 ps in all (uncertainty and hold time included)
+against the 13 ps of its port buffer. Release 1.0.1 gave it three or four
+buffers a bit, on each branch of the bit behind the port buffer's fan-out.
+
+Where the port registers take their clock. ``flow/mie_top/early_gates.tcl``
+moves a group of gates or registers onto a clock buffer of its own, higher
+up the tree, until the group's mean arrival comes the plan's lead before
+the mean of all registers. The intake's head and skid registers must move
+with the dealer's, which take their data over paths with 20 to 50 ps of
+hold slack at the fast corner; the three groups are 46% of ``core_clk``'s
+registers, so the mean, and the reference with it, moved about half way
+with them. With the group 42 ps ahead at the slow corner on the placement's
+estimate (run ``top-hold-5``), the response registers were at the
+reference at the fast corner, and the registers left behind, such as the
+merge unit's response registers on ``mc_rsp_ready``, took more hold cells.
+The intake therefore stays on the tree. The table port's response
+registers are 8% of the registers and feed only the version partition,
+whose pins had 62 ps of hold slack at the fast corner, so they take a
+branch of their own. With a lead of 40 ps at the slow corner on the
+placement's estimate they were 20.5 ps before the mean at the fast corner
+and 43 ps at the slow corner in ``top-hold-11``, but 50.8 ps at the slow
+corner in ``top-hold-18``, over sign-off's port skew limit of 50 ps; the
+lead is now 25 ps (``top-hold-19``, not yet judged).
+
+The delay that the other inputs need is given once per bit:
+``flow/mie_top/port_delays.tcl`` puts one delay cell (``HB4xp67``, 34 to
+41 ps at the fast corner) on the stem of each listed data input, between
+the port buffer and its loads, after the tree. Hold repair then adds only
+what a branch still lacks. In ``top-hold-10``, without the stems, hold
+repair gave the controller port's request 900 cells on the branches of its
+370 bits; with them (``top-hold-11``) the 686 stems left the routed repair
+17 cells to add. The stems count as hold repair in the census.
+
+Where hold is repaired. Three things in the flow gave the top hold cells
+that sign-off did not need:
+
+* The SDC written at the clock tree stage carried that stage's reference
+  pin to the end. On the global route's estimate that pin lay 40 ps from
+  the mean, and the routed repair judged the port budgets from it too. Each
+  repair now reads the SDC again on its own wires
+  (``flow/mie_top/hold_repair.tcl``, ``tools/route_post.tcl``).
+* The global route's estimate, on the platform's average layer values, put
+  the top's registers 45 ps late at the fast corner (mean 283 ps against
+  sign-off's 239 ps), while the partitions' latency comes from their views,
+  so the paths from a partition into the top's registers missed hold there:
+  ``u_version``'s ``tbl_req_`` pins to the request registers had 1 ps at
+  global route and 31 ps at sign-off without their three buffers. The top's
+  estimates now read the kit's extraction rules, the file that sign-off
+  extracts with (``tools/estimates.tcl``).
+* Hold repair before routing, with 10 ps in hand after the tree and at
+  global route and 20 ps after routing, padded every endpoint in those
+  bands. The routed repair's margin was 20 ps after a miss of 1.8 ps that
+  came from the reference pin above. With the SDC read again on extracted
+  wires, sign-off's hold slack at the fast corner was at most 6.4 ps under
+  the routed repair's for every endpoint under 35 ps (5,602 endpoints), and
+  at most 0.9 ps under it for the 4,084 under 25 ps (run ``top-hold-4``;
+  at the slow corner sign-off read 14 ps or more above it). The routed
+  repair therefore keeps 10 ps in hand, and hold is repaired after routing
+  alone: with repair after the tree and at global route at 0 ps in hand,
+  those stages added 1,804 cells (``top-hold-8``); without it the layout
+  had 1,537 hold cells against 2,113 (``top-hold-10``).
+
+Scan chain 6 starts in the register domain; its input counts from
+``reg_clk``'s mean arrival in functional mode and from ``core_clk``'s in
+shift. With 10 ps in hand, sign-off found its first flop 2.4 ps short of
+hold in shift at the fast corner (``top-hold-6``), so the flow's SDC pads it
+for shift, as it pads the ``axi_`` inputs. The flow times functional mode
+alone, where these inputs count from ``reg_clk``; in shift the register
+tree hangs below the test clock mux. In ``top-hold-14`` that tree came 81 ps
+after ``core_clk``'s reference pin at the fast corner, and the ``axi_``
+inputs missed hold in shift by up to 19 ps with 60 ps of padding (4 ps in
+``top-hold-17``); with 100 ps (``top-hold-15`` and ``top-hold-16``) they
+passed, so the padding is 100 ps for both.
+
+Power of the top's own cells. Over the base traffic of the ``workload``
+run, the top's own cells took 12.49 mW in release 1.0.1 and 12.12 mW in
+``top-hold-11`` (sign-off's power step, its instance table; the partitions'
+power comes from their own sign-off runs and is the same 119.01 mW). The
+crossbar took 4.6 mW of it: its repair cells 3.1 mW and its 447 port
+buffers 1.4 mW, because its 288 bits change at every ``xbar_clk`` edge in
+that traffic. Each crossbar hop is 140 to 160 um of M7 over a partition,
+and the placement's timing repair strung two to four inverters or buffers
+on it, where sign-off then read 295 ps of setup slack (stage 1 to stage 2,
+bit 100, slow corner). Two steps were tried and are off in the flow:
+
+* Power recovery after the global route's repair (``repair_timing
+  -recover_power 100`` keeping 30 ps of setup slack, ``MIE_RECOVER_POWER``
+  and ``MIE_RECOVER_SETUP_MARGIN``; the stock flow's ``RECOVER_POWER`` step
+  stops on a session with two corners) took the top's own cells to 11.70
+  mW with setup at +20.5 ps (``top-hold-12``). It was left off for the
+  layout that release 1.1 is to be built from, since the runs that had it
+  (``top-hold-14`` and ``top-hold-15``) did not pass sign-off's slack and
+  electrical checks and no whole run had judged it.
+* ``flow/mie_top/unchain.tcl`` takes the crossbar's chains out after the
+  tree (an even number of inverters, so the logic stays; the plan's
+  ``unchain_crossbar``). With setup repair alone after it, three stage 2
+  inputs read 352 ps of slew against 320 ps (``top-hold-14``); with the
+  repair of slew and load after it, 22 pins were over, the divider's clock
+  source buffer among them (``top-hold-15``).
+
+The top's power target therefore stays open (see ``signoff/pending``).
+
+Port buffers. The placement's timing repair can take a port's buffer into
+a repeater chain of its own, and ``flow/scripts/port_buffers.tcl`` holds
+only buffers: in ``top-hold-11`` an inverter stood at ``xb_in_data[74]``,
+the repair after placement rebuilt it into an AND gate, and sign-off's
+electrical check failed on the port meeting logic. The top's hook before
+that repair (``flow/mie_top/repair_pre.tcl``) now holds an inverter that
+stands in a port buffer's place as the levels' step holds a buffer, and
+puts a buffer at the pin of a port whose first cell is logic, but for the
+clocks and the test ports that the SDC holds constant (``test_mode`` and
+``scan_en``). Putting a buffer at every port whose first cell was an
+inverter instead (83 ports, ``top-hold-16``) moved the crossbar's output
+buffers, and four of them broke the slew limit; a held buffer at
+``test_mode`` left the clock mux's input 360 ps of slew (``top-hold-17``).
+
+Port skew. Sign-off keeps every port register within 50 ps of the mean
+arrival. The response registers' branch gives them 43 ps at the slow
+corner; the response flag ``walker_rsp_valid``, which ``top-hold-11`` put on
+that branch without the gate's delay, came 151 ps early and failed the
+check, so it stays on the tree.
+
+The runs are recorded in ``runs/top-hold.rst``.
 
 Scan
 ----

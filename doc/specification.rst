@@ -105,14 +105,17 @@ size check holds the synthesized netlist under that ceiling.
 Measured size
 ~~~~~~~~~~~~~
 
-The block measures about 150,000 placed cells, counted as sign-off counts
+The block measures about 145,000 placed cells, counted as sign-off counts
 them (every placed cell but taps, end caps and fillers). This is the planned
 size from here on. The estimate of about 117,000 that the plan started from
 left out repair buffers, the clock trees and the port buffers, which add
-26,599 cells to the 123,174 of synthesis. The table gives the counts of
-the final layouts of the base revision (``make census``, run
-``signoff-5``). Setup repair includes the buffers for slew and load,
-and port buffers are counted apart.
+22,227 cells to the 123,174 of synthesis. The table gives the counts of
+the final layouts of the base revision (``make census``): the partitions'
+from run ``signoff-5`` (release 1.0.1 has the same layouts), the top's from
+run ``top-hold-18``, the layout that the release 1.1 scripts build (not yet
+signed off as a whole), with
+release 1.0.1's top (``signoff-5``) beside it. Setup repair includes the
+buffers for slew and load, and port buffers are counted apart.
 
 .. list-table::
    :header-rows: 1
@@ -121,63 +124,84 @@ and port buffers are counted apart.
      - ``mie_slice`` (one copy)
      - ``mie_version``
      - ``mie_top``
+     - ``mie_top``, release 1.0.1
      - Block
    * - Synthesized
      - 22,602
      - 22,996
      - 9,770
+     - 9,770
      - 123,174
    * - Placed logic
      - 22,533
      - 21,935
+     - 9,134
      - 9,234
-     - 121,301
+     - 121,201
    * - Setup repair
      - 609
      - 2,363
+     - 5,360
      - 5,294
-     - 10,093
+     - 10,159
    * - Port buffers
      - 662
      - 691
+     - 1,531
      - 1,566
-     - 4,905
+     - 4,870
    * - Hold repair
      - 1,193
      - 1,050
+     - 1,354
      - 5,698
-     - 11,520
+     - 7,176
    * - Clock tree
      - 339
      - 227
+     - 275
      - 235
-     - 1,818
+     - 1,858
    * - Placed, as sign-off counts
      - 25,370
      - 26,266
+     - 17,655
      - 22,027
-     - 149,773
+     - 145,401
    * - Taps and end caps
      - 1,471
      - 2,900
+     - 8,072
      - 8,072
      - 16,856
    * - Spare cells
      - 34
      - 0
      - 0
+     - 0
      - 136
    * - Fillers
      - 32,297
      - 53,456
+     - 101,301
      - 99,342
-     - 281,986
+     - 283,945
 
 Placed logic is the synthesized netlist after the flow's resizing and
 buffer removal. Port buffers include each level's scan output buffer. The
 spare cells are counted among the placed cells, as sign-off counts them.
 The causes of the top's added cells, and the fix that took about 14,000 of
-them out, are recorded in ``runs/top-added-cells.rst``.
+them out, are recorded in ``runs/top-added-cells.rst``; the hold cells,
+port delay cells and repeater chains that release 1.1 takes out, in
+``runs/top-hold.rst``. The top's hold repair counts one delay cell on the
+stem of each data input of the controller, table and register ports (686
+of its 1,354), and the block column counts the new top. Its 1,354 hold
+cells are over the bound of 1,200 that ``make census`` sets; runs
+``top-hold-11`` and ``top-hold-17`` had 879 and 892 with 60 ps of shift
+padding on the register port's inputs, with which ``top-hold-17``'s missed
+hold in shift by 4 ps (``runs/top-hold.rst``). At the top
+``make census`` bounds the hold repair cells at 1,200 and the placed cells
+at 18,000.
 
 Ring size and rate
 ~~~~~~~~~~~~~~~~~~

@@ -85,3 +85,22 @@ release-2,mie_version,release run on the signoff-7 build (SIGNOFF PASS),0.041,0.
 release-2,mie_slice_eco,release run on the signoff-7 build (SIGNOFF PASS),0.063,0.000,0.011,not recorded,0,4658
 release-2,mie_top,release run on the signoff-7 build (SIGNOFF PASS),0.013,0.000,0.011,not recorded,0,2901
 release-2,mie_top_eco,release run on the signoff-7 build (SIGNOFF PASS; a first start stopped in drc at the end of a session),0.013,0.000,0.011,not recorded,0,2901
+top-hold-1,mie_top,route (sign-off slack only: passed),0.0287,0.000,0.0114,not recorded,not run,2566
+top-hold-2,mie_top,global route (per-gate early clocks; stopped),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+top-hold-3,mie_top,global route (grouped early clocks with 125 ps lead; -53 ps setup and -75 ps hold there; stopped),-0.053,-0.102,-0.075,not recorded,not run,2452
+top-hold-4,mie_top,route (sign-off slack only: passed),0.0247,0.000,0.0191,not recorded,not run,2651
+top-hold-5,mie_top,route (sign-off slack only: passed),0.0152,0.000,0.0043,not recorded,not run,2526
+top-hold-6,mie_top,route (sign-off slack only: failed shift hold),0.0131,0.000,-0.0024,not recorded,not run,2526
+top-hold-7,mie_top,route (sign-off slack only: passed),0.0151,0.000,0.0043,not recorded,not run,2506
+top-hold-8,mie_top,route (sign-off slack only: passed),0.0339,0.000,0.0098,not recorded,not run,2573
+top-hold-9,mie_top,route (sign-off slack only: passed),0.0225,0.000,0.0099,not recorded,not run,2568
+top-place-1,mie_top,route (sign-off slack only: passed),0.0135,0.000,0.0098,not recorded,not run,not recorded
+top-hold-10,mie_top,route (sign-off slack only: passed),0.0357,0.000,0.0071,not recorded,not run,2562
+top-hold-11,mie_top,route (sign-off slack only: passed; whole sign-off stopped after 49 min with electrical and clocks failed),0.0393,0.000,0.0066,not recorded,not run,2499
+top-hold-12,mie_top,route (sign-off slack only: passed),0.0205,0.000,0.0071,not recorded,not run,2450
+top-hold-13,mie_top,detailed route (stopped),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+top-hold-14,mie_top,sign-off of both tops (stopped after 13 min: electrical slew and shift hold failed),not recorded,not recorded,-0.0188,not recorded,not run,2453
+top-hold-15,mie_top,route (sign-off slack and electrical failed),0.0010,0.000,-0.0003,not recorded,not run,2489
+top-hold-16,mie_top,route (sign-off slack passed; electrical failed on slew; clocks stopped),not recorded,not recorded,not recorded,not recorded,not run,2519
+top-hold-17,mie_top,route (sign-off slack failed on shift hold; electrical failed on slew),not recorded,not recorded,-0.0042,not recorded,not run,not recorded
+top-hold-18,mie_top,route (sign-off slack and electrical passed; clocks failed on port skew by 0.8 ps),0.0335,0.000,0.0059,not recorded,not run,2525
