@@ -615,8 +615,11 @@ whose pins had 62 ps of hold slack at the fast corner, so they take a
 branch of their own. With a lead of 40 ps at the slow corner on the
 placement's estimate they were 20.5 ps before the mean at the fast corner
 and 43 ps at the slow corner in ``top-hold-11``, but 50.8 ps at the slow
-corner in ``top-hold-18``, over sign-off's port skew limit of 50 ps; the
-lead is now 25 ps (``top-hold-19``, not yet judged).
+corner in ``top-hold-18``, over sign-off's port skew limit of 50 ps. A
+lead of 25 ps gave the same layout (``top-hold-19``): the nearest net above
+the gate gave 55 ps on the placement's estimate and one delay buffer in
+series took it under the lead, so the branch moves in steps too coarse for
+the limit. This port skew miss is open.
 
 The delay that the other inputs need is given once per bit:
 ``flow/mie_top/port_delays.tcl`` puts one delay cell (``HB4xp67``, 34 to

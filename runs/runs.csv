@@ -104,3 +104,4 @@ top-hold-15,mie_top,route (sign-off slack and electrical failed),0.0010,0.000,-0
 top-hold-16,mie_top,route (sign-off slack passed; electrical failed on slew; clocks stopped),not recorded,not recorded,not recorded,not recorded,not run,2519
 top-hold-17,mie_top,route (sign-off slack failed on shift hold; electrical failed on slew),not recorded,not recorded,-0.0042,not recorded,not run,not recorded
 top-hold-18,mie_top,route (sign-off slack and electrical passed; clocks failed on port skew by 0.8 ps),0.0335,0.000,0.0059,not recorded,not run,2525
+top-hold-19,mie_top,route (the same DEF as top-hold-18),0.0335,0.000,0.0059,not recorded,not run,2525

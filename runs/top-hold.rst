@@ -184,10 +184,10 @@ without sign-off figures were stopped there.
      - +33.5, +5.9 ps (setup: xbar_clk, +37.0 on core_clk); electrical passed; clocks failed, port skew 50.8 ps at SS on 59 response registers (at most 50)
    * - ``top-hold-19``
      - 18, the response registers' lead 25 ps instead of 40
-     - see the next record
-     - see the next record
-     - see the next record
-     - building at this record's commit
+     - 1,354
+     - 17,655
+     - 2,524.8
+     - the same DEF as 18: the branch's nearest net gave 55 ps of lead on the placement's estimate, and one delay buffer took it under 25
 
 ``top-hold-2`` loaded the trunk nets once for each moved gate and slowed
 every other register below them, so the gates gained little against the
@@ -311,10 +311,14 @@ pins kept where release 1.0.1 put them) is not done, and stays open.
 Open after ``top-hold-18``
 --------------------------
 
-* Port skew: the response registers' early branch, with 40 ps of lead on
-  the placement's estimate at the slow corner, put 59 of them 50.8 ps before
-  the mean at sign-off, over the limit of 50 ps; ``top-hold-19`` takes a
-  lead of 25 ps and had not been judged at this record's commit.
+* Port skew: the response registers' early branch put 59 of them 50.8 ps
+  before the mean at sign-off's slow corner, over the limit of 50 ps. The
+  branch moves in coarse steps: the nearest net above the gate gave 55 ps
+  of lead on the placement's estimate, and one BUFx2 in series took it
+  under the plan's lead, so a lead of 25 ps gave the same layout as 40 ps
+  (``top-hold-19``). A finer delay step, or the response registers back
+  on the tree (the stems already give their inputs the delay), is the next
+  change to judge.
 
 * Hold repair cells: 1,354 against the bound of 1,200. 686 are the stems'
   delay cells, 287 the routed repair's, and 390 come from the stock repair
