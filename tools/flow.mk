@@ -195,7 +195,7 @@ $(FLOW_BUILD_ROOT)/%/stamps/grt: $(FLOW_BUILD_ROOT)/%/stamps/cts FORCE
 	  cat $(call FLOW_BUILD,$*)/grt.rpt)
 
 $(FLOW_BUILD_ROOT)/%/stamps/route: $(FLOW_BUILD_ROOT)/%/stamps/grt FORCE
-	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/grt $(FLOW_ROOT)/tools/route_post.tcl, \
+	$(call flow_if_changed,$@,$(call FLOW_STAMPS,$*)/grt $(FLOW_ROOT)/tools/route_post.tcl $(wildcard $(FLOW_ROOT)/tools/route_post_$*.tcl), \
 	  $(call FLOW_ORFS,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > /dev/null && \
 	  grep -E "DRT-0199|Number of violations|antenna" $(call FLOW_LOG,$*,5_2_route) | tail -6)
 

@@ -1,0 +1,23 @@
+# After the top's detailed routing: the routed repair of route_post.tcl,
+# with hold repaired after setup, slew and load, with the kit's delay cells
+# and with the layout's own hold margin (MIE_ROUTED_HOLD_MARGIN)
+#
+# The flow's cell list bars the delay cells (HB1xp67 to HB4xp67) because
+# setup repair strung them as repeaters. With buffers alone the routed
+# repair took 287 hold cells in run top-hold-18, several to an input bit,
+# so each call of the routed repair runs twice: first without hold, then
+# with the delay cells allowed, when setup has nothing left to buffer.
+rename ::repair_routed_timing ::mie_repair_routed_timing
+proc ::repair_routed_timing {args} {
+  set index [lsearch -exact $args -hold_margin]
+  if {$index >= 0 && [info exists ::env(MIE_ROUTED_HOLD_MARGIN)]} {
+    lset args [expr {$index + 1}] $::env(MIE_ROUTED_HOLD_MARGIN)
+  }
+  ::mie_repair_routed_timing {*}$args -skip_hold
+  set delay_cells [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  ::mie_repair_routed_timing {*}$args
+  set_dont_use $delay_cells
+}
+
+source [file join [file dirname [file normalize [info script]]] route_post.tcl]
