@@ -65,8 +65,24 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0
 export MIE_HOLD_BEFORE_ROUTE  = 0
 
+# Power recovery after the global route's repair, with 30 ps of setup kept
+# (hold_repair.tcl). It sizes the crossbar's stage flops and repeaters down:
+# the top's own cells took 11.86 mW against 12.38 without it (runs
+# top-hold-24 and top-hold-18), with setup at +14.9 ps at sign-off. Keeping
+# 50 ps gained nothing (run top-hold-22).
+export MIE_RECOVER_POWER        = 100
+export MIE_RECOVER_SETUP_MARGIN = 30
+
 # global route: repair with the SDC read again on its estimate
 export PRE_GLOBAL_ROUTE_TCL   = $(MIE_ROOT)/flow/mie_top/grt_pre.tcl
 
-# routing: the router's finishing pass on the markers that its rounds leave
-export POST_DETAIL_ROUTE_TCL  = $(MIE_ROOT)/tools/route_post.tcl
+# routing: the routed repair, hold after setup with the kit's delay cells,
+# and the router's finishing pass on the markers that its rounds leave
+export POST_DETAIL_ROUTE_TCL  = $(MIE_ROOT)/tools/route_post_mie_top.tcl
+# Hold slack that the routed repair keeps in hand, ps. In run top-hold-4
+# sign-off's hold slack at the fast corner was at most 0.9 ps under the
+# routed repair's on the 4,084 endpoints under 25 ps, and at most 6.4 ps
+# under on those from 25 to 35 ps. With 5 ps the repair ended at 5.1 ps
+# and sign-off read 2.4 ps (run top-hold-24; see the Floorplan document,
+# Port registers and hold).
+export MIE_ROUTED_HOLD_MARGIN = 5

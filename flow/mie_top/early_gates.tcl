@@ -119,12 +119,16 @@ proc early_gates_find_buffer {prefix} {
 # one clock buffer of its own at the members' centre, on the nearest net
 # above them in the tree from which the group's registers reach the lead.
 # Where that net gives more than the lead, delay buffers in series take
-# back the excess. A buffer for each gate loaded its branch once for each
-# gate, and slowed every register below that branch. The lead counts from
+# back the excess. Each new delay buffer is tried from the slowest size to
+# the fastest: at the slow corner a BUFx2 took 30 ps of a 55 ps lead, past
+# a plan of 25 ps, so the lead had stayed at 55 ps and sign-off read 50.8
+# ps of port skew against 50 (run top-hold-18). A buffer for each gate
+# loaded its branch once for each gate, and slowed every register below
+# that branch. The lead counts from
 # the mean arrival of all the clock's registers, the moved ones included,
 # as the SDC's reference does.
 set early_gate_buffer BUFx12f_ASAP7_75t_R
-set early_gate_delay BUFx2_ASAP7_75t_R
+set early_gate_delays {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 set group_index 0
 foreach entry $::mie::early_clock_gates {
@@ -197,14 +201,22 @@ foreach entry $::mie::early_clock_gates {
   }
   set delays 0
   while {$reached && $delays < 8} {
-    insert_buffer -buffer_cell $early_gate_delay -load_pins [get_pins "[$buffer getName]/A"] \
+    insert_buffer -buffer_cell [lindex $early_gate_delays 0] -load_pins [get_pins "[$buffer getName]/A"] \
       -location $centre -buffer_name early_gate_delay_${group_index}_$delays \
       -net_name early_gate_delay_net_${group_index}_$delays
+    set delay [early_gates_find_buffer early_gate_delay_${group_index}_$delays]
     estimate_parasitics -placement
     lassign [early_gates_means $clock_name $registers] own all
+    foreach cell [lrange $early_gate_delays 1 end] {
+      if {$all - $own >= $lead} {
+        break
+      }
+      $delay swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+      lassign [early_gates_means $clock_name $registers] own all
+    }
     if {$all - $own < $lead} {
       # take the last delay buffer out again by hand
-      set delay [early_gates_find_buffer early_gate_delay_${group_index}_$delays]
       set delay_input [[$delay findITerm A] getNet]
       set delay_output [[$delay findITerm Y] getNet]
       $buffer_input disconnect

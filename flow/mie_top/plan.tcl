@@ -114,10 +114,12 @@ namespace eval ::mie {
   # fast corner. Sign-off's port skew limit (50 ps from the mean) bounds the
   # lead: the response flag walker_rsp_valid, on the branch without a gate,
   # came 151 ps early at the slow corner (run top-hold-11), so it stays on
-  # the tree, and a lead of 40 ps here came out at 50.8 ps at sign-off (run
-  # top-hold-18), so it is 25 ps. The intake's head and skid registers are left on the tree too:
-  # with the dealer's registers, which take their data, they are 46% of
-  # core_clk's registers, so the mean, and with it the port budgets'
+  # the tree. A lead of 40 ps came out at 50.8 ps at sign-off (run
+  # top-hold-18), so it is 25 ps, which the branch reaches to within one
+  # delay buffer: 32 ps on the placement's estimate and 33.6 ps at sign-off
+  # (run top-hold-24). The intake's head and skid registers are left on the
+  # tree too: with the dealer's registers, which take their data, they are
+  # 46% of core_clk's registers, so the mean, and with it the port budgets'
   # reference, moved about half way with them (run top-hold-5; see the
   # Floorplan document, Port registers and hold).
   variable early_clock_gates {

@@ -62,3 +62,15 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 999 "$added ports given a buffer"
 
 source [file join [file dirname [file normalize [info script]]] .. scripts port_buffers.tcl]
+
+# The stock step repairs setup and hold together, here with ideal clocks
+# before there is a tree. In run top-hold-18 it gave 390 hold cells, most
+# of them to the axi_ inputs, which the routed repair judges on the real
+# tree, so this step's call repairs setup alone.
+rename ::repair_timing ::mie_repair_timing_stock
+proc ::repair_timing {args} {
+  if {"-setup" ni $args && "-hold" ni $args && "-recover_power" ni $args} {
+    set args [linsert $args 0 -setup]
+  }
+  ::mie_repair_timing_stock {*}$args
+}
