@@ -7,6 +7,12 @@
 # repair took 287 hold cells in run top-hold-18, several to an input bit,
 # so each call of the routed repair runs twice: first without hold, then
 # with the delay cells allowed, when setup has nothing left to buffer.
+#
+# The setup pass changes the clock tree and the wires, so the SDC is read
+# again before hold, and the port budgets count from the mean clock arrival
+# that hold repair sees. On the first pass's reference the controller
+# port's request bits each took a second cell (494 endpoints to repair, 1,226
+# hold cells in run top-hold-24; 140 and 883 with the SDC read again).
 rename ::repair_routed_timing ::mie_repair_routed_timing
 proc ::repair_routed_timing {args} {
   set index [lsearch -exact $args -hold_margin]
@@ -14,6 +20,10 @@ proc ::repair_routed_timing {args} {
     lset args [expr {$index + 1}] $::env(MIE_ROUTED_HOLD_MARGIN)
   }
   ::mie_repair_routed_timing {*}$args -skip_hold
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  source $::env(MIE_SDC_FILE)
+  set_propagated_clock [all_clocks]
   set delay_cells [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
   unset_dont_use $delay_cells
   ::mie_repair_routed_timing {*}$args
