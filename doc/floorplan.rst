@@ -617,9 +617,12 @@ placement's estimate they were 20.5 ps before the mean at the fast corner
 and 43 ps at the slow corner in ``top-hold-11``, but 50.8 ps at the slow
 corner in ``top-hold-18``, over sign-off's port skew limit of 50 ps. A
 lead of 25 ps gave the same layout (``top-hold-19``): the nearest net above
-the gate gave 55 ps on the placement's estimate and one delay buffer in
-series took it under the lead, so the branch moves in steps too coarse for
-the limit. This port skew miss is open.
+the gate gave 55 ps on the placement's estimate, and one BUFx2 in series
+took 30 ps of it, under the lead, so it was taken out again. Each delay
+buffer is now tried from BUFx2 up to BUFx12f until the lead holds. With a
+lead of 25 ps a BUFx4f stays, the group is 32 ps before the mean on the
+placement's estimate, and sign-off read 33.6 ps at the slow corner
+(``top-hold-27``).
 
 The delay that the other inputs need is given once per bit:
 ``flow/mie_top/port_delays.tcl`` puts one delay cell (``HB4xp67``, 34 to
@@ -658,6 +661,24 @@ that sign-off did not need:
   alone: with repair after the tree and at global route at 0 ps in hand,
   those stages added 1,804 cells (``top-hold-8``); without it the layout
   had 1,537 hold cells against 2,113 (``top-hold-10``).
+* The stock repair after placement repairs hold as well as setup, with
+  ideal clocks, before there is a tree. It gave 390 hold cells in
+  ``top-hold-18``, and the top's hook before it now makes that step repair
+  setup alone (``flow/mie_top/repair_pre.tcl``).
+
+The routed repair runs in two passes (``tools/route_post_mie_top.tcl``):
+setup, slew and load first with the flow's cell list, then hold with the
+kit's delay cells (``HB1xp67`` to ``HB4xp67``) allowed, which the list bars
+because setup repair strung them as repeaters. Between the passes the SDC
+is read again on extracted wires: the setup pass changes the tree and the
+wires, and on the reference from before it the hold pass gave every bit of
+the controller port's request a second cell that sign-off did not need
+(1,226 hold cells in ``top-hold-24``, 883 with the SDC read again in
+``top-hold-27``). It keeps 5 ps of hold in hand on the top
+(``MIE_ROUTED_HOLD_MARGIN``). By the correlation above that leaves about
+4 ps at sign-off; in ``top-hold-27`` the repair ended at 5.2 ps and
+sign-off read 2.4 ps, so the two differ by up to 2.8 ps on the endpoints
+that decide it.
 
 Scan chain 6 starts in the register domain; its input counts from
 ``reg_clk``'s mean arrival in functional mode and from ``core_clk``'s in
@@ -680,22 +701,32 @@ buffers 1.4 mW, because its 288 bits change at every ``xbar_clk`` edge in
 that traffic. Each crossbar hop is 140 to 160 um of M7 over a partition,
 and the placement's timing repair strung two to four inverters or buffers
 on it, where sign-off then read 295 ps of setup slack (stage 1 to stage 2,
-bit 100, slow corner). Two steps were tried and are off in the flow:
+bit 100, slow corner). Three steps were tried:
 
 * Power recovery after the global route's repair (``repair_timing
   -recover_power 100`` keeping 30 ps of setup slack, ``MIE_RECOVER_POWER``
   and ``MIE_RECOVER_SETUP_MARGIN``; the stock flow's ``RECOVER_POWER`` step
-  stops on a session with two corners) took the top's own cells to 11.70
-  mW with setup at +20.5 ps (``top-hold-12``). It was left off for the
-  layout that release 1.1 is to be built from, since the runs that had it
-  (``top-hold-14`` and ``top-hold-15``) did not pass sign-off's slack and
-  electrical checks and no whole run had judged it.
+  stops on a session with two corners). It sizes the crossbar's stage
+  flops and repeaters down (259 ``SDFHx4`` flops fell to 22) and took the
+  top's own cells to 11.70 mW in ``top-hold-12`` and to 11.83 mW in
+  ``top-hold-27``, with setup at +14.9 ps at sign-off. Keeping 50 ps of
+  setup gained nothing (12.43 mW, ``top-hold-22``). It is on in the flow.
 * ``flow/mie_top/unchain.tcl`` takes the crossbar's chains out after the
   tree (an even number of inverters, so the logic stays; the plan's
   ``unchain_crossbar``). With setup repair alone after it, three stage 2
   inputs read 352 ps of slew against 320 ps (``top-hold-14``); with the
   repair of slew and load after it, 22 pins were over, the divider's clock
-  source buffer among them (``top-hold-15``).
+  source buffer among them (``top-hold-15``). It is off.
+* Fewer hold cells (883 against 1,354). Hold cells take under 0.1 mW,
+  since they sit on inputs that change seldom.
+
+What is left is mostly wire and clock. In ``top-hold-27`` the top's own
+11.83 mW are 3.8 mW in the nets of setup repair cells and 1.5 mW in those
+of port buffers (nearly all switching power on the crossbar's and the
+deal's wires), 3.4 mW in the flops (their clock pins), 1.5 mW in the clock
+tree and 1.4 mW in logic. The crossbar's 288 bits run from the south pins
+to the north pins, 467 um, and change at every edge. The target needs
+10.99 mW of the top's own cells, 0.84 mW under ``top-hold-27``.
 
 The top's power target therefore stays open (see ``signoff/pending``).
 
@@ -714,10 +745,10 @@ buffers, and four of them broke the slew limit; a held buffer at
 ``test_mode`` left the clock mux's input 360 ps of slew (``top-hold-17``).
 
 Port skew. Sign-off keeps every port register within 50 ps of the mean
-arrival. The response registers' branch gives them 43 ps at the slow
-corner; the response flag ``walker_rsp_valid``, which ``top-hold-11`` put on
-that branch without the gate's delay, came 151 ps early and failed the
-check, so it stays on the tree.
+arrival. The response registers' branch gives them 33.6 ps at the slow
+corner (``top-hold-27``). The response flag ``walker_rsp_valid``, which
+``top-hold-11`` put on that branch without the gate's delay, came 151 ps
+early and failed the check, so it stays on the tree.
 
 The runs are recorded in ``runs/top-hold.rst``.
 

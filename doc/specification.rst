@@ -109,11 +109,10 @@ The block measures about 145,000 placed cells, counted as sign-off counts
 them (every placed cell but taps, end caps and fillers). This is the planned
 size from here on. The estimate of about 117,000 that the plan started from
 left out repair buffers, the clock trees and the port buffers, which add
-22,227 cells to the 123,174 of synthesis. The table gives the counts of
+21,843 cells to the 123,174 of synthesis. The table gives the counts of
 the final layouts of the base revision (``make census``): the partitions'
 from run ``signoff-5`` (release 1.0.1 has the same layouts), the top's from
-run ``top-hold-18``, the layout that the release 1.1 scripts build (not yet
-signed off as a whole), with
+run ``top-hold-27``, the layout that the release 1.1 scripts build, with
 release 1.0.1's top (``signoff-5``) beside it. Setup repair includes the
 buffers for slew and load, and port buffers are counted apart.
 
@@ -135,15 +134,15 @@ buffers for slew and load, and port buffers are counted apart.
    * - Placed logic
      - 22,533
      - 21,935
-     - 9,134
+     - 9,126
      - 9,234
-     - 121,201
+     - 121,193
    * - Setup repair
      - 609
      - 2,363
-     - 5,360
+     - 5,454
      - 5,294
-     - 10,159
+     - 10,253
    * - Port buffers
      - 662
      - 691
@@ -153,21 +152,21 @@ buffers for slew and load, and port buffers are counted apart.
    * - Hold repair
      - 1,193
      - 1,050
-     - 1,354
+     - 883
      - 5,698
-     - 7,176
+     - 6,705
    * - Clock tree
      - 339
      - 227
-     - 275
+     - 276
      - 235
-     - 1,858
+     - 1,859
    * - Placed, as sign-off counts
      - 25,370
      - 26,266
-     - 17,655
+     - 17,271
      - 22,027
-     - 145,401
+     - 145,017
    * - Taps and end caps
      - 1,471
      - 2,900
@@ -183,9 +182,9 @@ buffers for slew and load, and port buffers are counted apart.
    * - Fillers
      - 32,297
      - 53,456
-     - 101,301
+     - 101,747
      - 99,342
-     - 283,945
+     - 284,391
 
 Placed logic is the synthesized netlist after the flow's resizing and
 buffer removal. Port buffers include each level's scan output buffer. The
@@ -195,13 +194,9 @@ them out, are recorded in ``runs/top-added-cells.rst``; the hold cells,
 port delay cells and repeater chains that release 1.1 takes out, in
 ``runs/top-hold.rst``. The top's hold repair counts one delay cell on the
 stem of each data input of the controller, table and register ports (686
-of its 1,354), and the block column counts the new top. Its 1,354 hold
-cells are over the bound of 1,200 that ``make census`` sets; runs
-``top-hold-11`` and ``top-hold-17`` had 879 and 892 with 60 ps of shift
-padding on the register port's inputs, with which ``top-hold-17``'s missed
-hold in shift by 4 ps (``runs/top-hold.rst``). At the top
-``make census`` bounds the hold repair cells at 1,200 and the placed cells
-at 18,000.
+of its 883), and the block column counts the new top. At the top ``make
+census`` bounds the hold repair cells at 1,200 and the placed cells at
+18,000.
 
 Ring size and rate
 ~~~~~~~~~~~~~~~~~~
