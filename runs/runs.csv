@@ -105,3 +105,12 @@ top-hold-16,mie_top,route (sign-off slack passed; electrical failed on slew; clo
 top-hold-17,mie_top,route (sign-off slack failed on shift hold; electrical failed on slew),not recorded,not recorded,-0.0042,not recorded,not run,not recorded
 top-hold-18,mie_top,route (sign-off slack and electrical passed; clocks failed on port skew by 0.8 ps),0.0335,0.000,0.0059,not recorded,not run,2525
 top-hold-19,mie_top,route (the same DEF as top-hold-18),0.0335,0.000,0.0059,not recorded,not run,2525
+top-hold-20,mie_top,route (sign-off slack; electrical and clocks passed),0.0149,0.000,0.0070,not recorded,not run,2482
+top-hold-21,mie_top,route (sign-off slack; electrical and clocks passed),0.0213,0.000,0.0010,not recorded,not run,2523
+top-hold-22,mie_top,route (sign-off power only),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+top-hold-23,mie_top,route (census only),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+top-hold-24,mie_top,route (sign-off slack; electrical and clocks passed),0.0149,0.000,0.0024,not recorded,not run,2466
+top-hold-25,mie_top,route (census only),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+top-hold-26,mie_top,route (census only; the same DEF as top-hold-27),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+top-hold-27,mie_top,sign-off (whole run; SIGNOFF FAIL: record on cell area; goals open on power),0.0149,0.000,0.0024,not recorded,0,2444
+top-hold-27,mie_top_eco,sign-off (whole run; SIGNOFF FAIL: record on cell area; goals open on power),0.0149,0.000,0.0024,not recorded,0,2444

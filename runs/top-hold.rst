@@ -188,6 +188,54 @@ without sign-off figures were stopped there.
      - 17,655
      - 2,524.8
      - the same DEF as 18: the branch's nearest net gave 55 ps of lead on the placement's estimate, and one delay buffer took it under 25
+   * - ``top-hold-20``
+     - 19, the early branch's delay buffer tried from BUFx2 to BUFx12f, no hold repair after placement, the routed repair in two passes (hold last, with the delay cells), power recovery keeping 30 ps (12 threads)
+     - 1,475
+     - 17,868
+     - 2,482.4
+     - +14.9, +7.0 ps; electrical passed; clocks passed, port skew 33.5 ps; own power 11.87 mW
+   * - ``top-hold-21``
+     - 20 without power recovery (8 threads, as every run after it)
+     - 1,272
+     - 17,704
+     - 2,522.9
+     - +21.3, +1.0 ps; electrical and clocks passed (port skew 34.0 ps)
+   * - ``top-hold-22``
+     - 21 with power recovery keeping 50 ps
+     - 1,393
+     - 17,820
+     - not counted
+     - not read; own power 12.43 mW
+   * - ``top-hold-23``
+     - 21 with the routed repair keeping 5 ps of hold instead of 10
+     - 1,343
+     - 17,770
+     - not counted
+     - not read
+   * - ``top-hold-24``
+     - 23 with power recovery keeping 30 ps
+     - 1,226
+     - 17,619
+     - 2,466.1
+     - +14.9, +2.4 ps; electrical and clocks passed (port skew 33.6 ps); own power 11.86 mW
+   * - ``top-hold-25``
+     - 24 with every net priced exactly in the hold pass's extraction
+     - 1,226
+     - 17,614
+     - not counted
+     - not read
+   * - ``top-hold-26``
+     - 24 with the SDC read again on extracted wires between the routed repair's setup and hold passes (4 threads, from 24's global route)
+     - 883
+     - 17,271
+     - not counted
+     - not read; the same DEF as 27
+   * - ``top-hold-27``
+     - 26 at 8 threads, the flow's count
+     - 883
+     - 17,271
+     - 2,444.5
+     - see the whole sign-off below
 
 ``top-hold-2`` loaded the trunk nets once for each moved gate and slowed
 every other register below them, so the gates gained little against the
@@ -308,26 +356,164 @@ the top's units or fan-out, not from distance. Their fix in the top's
 floorplan, placement and pin scripts (with the block's and the partitions'
 pins kept where release 1.0.1 put them) is not done, and stays open.
 
-Open after ``top-hold-18``
+Port skew, hold cells and power after ``top-hold-18``
+-----------------------------------------------------
+
+Port skew. The early branch's delay buffer is now tried from BUFx2 up to
+BUFx12f until the lead holds. A BUFx4f stays, the response registers are
+32 ps before the mean on the placement's estimate, and sign-off read 33.6
+ps of port skew at the slow corner (``top-hold-20`` to ``top-hold-27``).
+
+Hold cells. ``top-hold-20`` took hold out of the repair after placement,
+which had added 390 cells with ideal clocks, and split the routed repair
+into a setup pass and a hold pass with the kit's delay cells. That gave
+more hold cells, not fewer: every bit of the controller port's request took
+a second cell beside its stem, on the branch to its skid register. Sign-off
+did not need them. For ``mc_req_data[101]`` in ``top-hold-21`` it read 27.3
+ps at the fast corner with the second cell (an HB2xp67, 25.8 ps), and the
+path without it would have had about 7 ps, since the stem's slower edge
+lowers the register's hold time from 7.1 to 1.4 ps. The routed repair had
+judged these inputs against the port budgets' reference that it read
+before its setup pass, which then changed the tree and the wires. With
+the SDC read again on extracted wires between the passes (``top-hold-26``,
+``tools/route_post_mie_top.tcl``) the hold pass found 140 endpoints to
+repair instead of 494, and the top has 883 hold cells: 686 stems, 197
+from the routed repair. Pricing every net exactly in the hold pass's
+extraction changed nothing (``top-hold-25``). The routed repair keeps 5 ps
+of hold in hand (``top-hold-23`` on): it ended at 5.2 ps and sign-off read
+2.4 ps in ``top-hold-27``, so the two differ by up to 2.8 ps there, more
+than the 0.9 ps of ``top-hold-4``.
+
+Power. Power recovery after the global route's repair, keeping 30 ps of
+setup, is on again (``top-hold-20``, ``top-hold-24`` and after): the top's
+own cells took 11.83 mW in ``top-hold-27`` against 12.38 mW in
+``top-hold-18``, with setup at +14.9 ps at sign-off. Keeping 50 ps gained
+nothing (``top-hold-22``, 12.43 mW). Of the 11.83 mW, 3.84 mW are in the
+nets of setup repair cells and 1.51 mW in those of port buffers, almost all
+switching power on the crossbar's and the deal's wires; 3.43 mW are in the
+flops, 1.49 mW in the clock tree and 1.43 mW in logic, and hold cells take
+0.05 mW. The target needs 10.99 mW or less of the top's own cells.
+
+Runs ``top-hold-21`` and later were built at 8 threads, the flow's count;
+``top-hold-26`` (4 threads) and ``top-hold-27`` (8 threads) gave the same
+DEF.
+
+Whole sign-off of ``top-hold-27``
+---------------------------------
+
+``top-hold-27`` was given the whole sign-off in both revisions on its own
+build (``make signoff-mie_top`` and ``make signoff-mie_top_eco``, 8 and 6
+jobs side by side, 09:34 to 11:06; the ECO top built from it by ``make
+views-eco-mie_top`` with release 1.0.1's ECO slice, whose figures and
+equivalence proof are unchanged). The partitions' runs were release
+1.0.1's, copied into the build, as the tops' levels check reads them.
+
+* Base top: 27 checks passed (slack, electrical, clocks, power, IR drop,
+  DRC, LVS, routing, levels, mutants, gatesim, coverage and the rest). Goals
+  open on ``power_mw``, 130.85 mW against 130.0 (pending), with the other
+  six goals met: cell area 2,444.5 um2, setup +14.9 ps, hold +2.4 ps.
+  ``record`` failed on one item: the cell area, 2,444.5 um2, is outside
+  58 um2 of release 1.0.1's recorded 2,900.7 um2. The record is written by
+  the release's ``make signoff SIGNOFF_ARGS=--record``, which was not run
+  (see below). Verdict SIGNOFF FAIL.
+* ECO top: 28 checks passed, ``frozen`` among them (no cell added, moved or
+  resized against the new base top). Goals open on ``power_mw``, 130.87 mW;
+  ``record`` failed on the cell area as in the base. Verdict SIGNOFF FAIL.
+
+The sign-off logs' failing lines (the open row's reason shortened)::
+
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail power_mw: 130.85 (at most 130) [open: listed in signoff/pending]
+    FAIL  record       17 of 18 items passed, 0 s
+            fail cell_area_um2: 2444.5, recorded as 2900.7 (within 58)
+    SIGNOFF FAIL mie_top (not signed off): 27 passed; failed: record; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail power_mw: 130.87 (at most 130) [open: listed in signoff/pending]
+    FAIL  record       17 of 18 items passed, 0 s
+            fail cell_area_um2: 2444.5, recorded as 2900.7 (within 58)
+    SIGNOFF FAIL mie_top-eco (not signed off): 28 passed; failed: record; open: goals; not applicable: lock, antenna, rebuilt, faults
+
+``lock`` was not applicable in this build's worktree, which does not stand
+beside the locked files; ``antenna``, ``rebuilt`` and ``faults`` were not
+applicable in both, as in release 1.0.1's runs.
+
+Before and after
+----------------
+
+Release 1.0.1's top (``signoff-7``) against ``top-hold-27`` (its whole
+sign-off, both revisions; cells by ``make census``, which groups the slew
+and load buffers with setup repair here).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1 (``signoff-7``)
+     - ``top-hold-27``
+   * - Placed cells, as sign-off counts
+     - 22,027
+     - 17,271
+   * - Setup, slew and load repair cells
+     - 5,294
+     - 5,454
+   * - of them on the deal, crossbar, key, lookup and merge buses
+     - 1,559, 1,450, 851, 558, 471
+     - 1,595, 1,492, 814, 585, 451
+   * - Port buffers
+     - 1,565
+     - 1,531
+   * - Hold repair cells
+     - 5,698
+     - 883
+   * - of them on the controller, table and register ports, elsewhere
+     - 1,879, 2,868, 316, 635
+     - 404, 322, 150, 7
+   * - Clock tree cells
+     - 235
+     - 276
+   * - Cell area
+     - 2,900.72 um2
+     - 2,444.48 um2
+   * - Wire length (M7)
+     - 633,623 um (182,872 um)
+     - 624,506 um (184,747 um)
+   * - Vias
+     - 301,456
+     - 274,640
+   * - IR drop
+     - 1.62% (11.37 mV)
+     - 1.62% (11.37 mV)
+   * - Power, base revision (the top's own cells)
+     - 131.50 mW (12.49 mW)
+     - 130.85 mW (11.83 mW)
+   * - Power, ECO revision
+     - 131.53 mW
+     - 130.87 mW
+   * - Setup slack at SS, functional: ``core_clk``, ``xbar_clk``, ``reg_clk``, ``reg_clk_out``
+     - +13.1, +32.8, +260.2, +653.8 ps
+     - +27.1, +14.9, +204.4, +647.4 ps
+   * - Hold slack at FF, functional: ``core_clk``, ``xbar_clk``, ``reg_clk``, ``reg_clk_out``
+     - +16.4, +19.7, +19.9, +38.2 ps
+     - +2.4, +11.5, +19.3, +38.4 ps
+   * - Hold slack at FF, shift: ``core_clk``, ``xbar_clk``
+     - +10.5, +19.7 ps
+     - +2.4, +11.5 ps
+   * - Port skew at SS (at most 50 ps)
+     - 26.3 ps
+     - 33.6 ps
+
+Open after ``top-hold-27``
 --------------------------
 
-* Port skew: the response registers' early branch put 59 of them 50.8 ps
-  before the mean at sign-off's slow corner, over the limit of 50 ps. The
-  branch moves in coarse steps: the nearest net above the gate gave 55 ps
-  of lead on the placement's estimate, and one BUFx2 in series took it
-  under the plan's lead, so a lead of 25 ps gave the same layout as 40 ps
-  (``top-hold-19``). A finer delay step, or the response registers back
-  on the tree (the stems already give their inputs the delay), is the next
-  change to judge.
-
-* Hold repair cells: 1,354 against the bound of 1,200. 686 are the stems'
-  delay cells, 287 the routed repair's, and 390 come from the stock repair
-  after placement, which repairs hold with ideal clocks before there is a
-  tree; with the ``axi_`` inputs padded by 100 ps for shift it added 390
-  where it had added 177 with 60 ps. Leaving hold out of that step is the
-  next change to judge.
-* Power: the top's own cells take about 12 mW (sign-off's power check), so
-  the block reads about 131 mW against 130.0 mW (``signoff/pending``).
-* The whole sign-off of both tops on ``top-hold-18``, the before and after
-  table of the whole runs (wire length, IR drop, power of both revisions),
-  and the release itself.
+* Power: about 130.85 mW against 130.0 mW in both revisions
+  (``signoff/pending``). Three steps were tried (power recovery, the
+  crossbar's repeater chains taken out, fewer hold cells); what remains is
+  the wires of the crossbar and the deal buses and the clock pins of the
+  top's 3,817 flops.
+* The bus repeaters and pins: the setup cells of the deal, key, lookup,
+  merge and crossbar buses by their cause, and the fix of those that pin
+  positions or the top's placement cause, are not done.
+* Release 1.1 itself: with the power target open the release bars cannot
+  pass, so ``make signoff SIGNOFF_ARGS=--record``, ``make release`` and
+  ``make handoff`` in a clean clone were not run.
