@@ -138,18 +138,30 @@ checks_flat_spef = $(call CHECKS_SIGNOFF_OUT,mie_top)/parasitics/$(CHECKS_CORNER
   $(foreach part,$(CHECKS_PARTITIONS),$(foreach copy,$(CHECKS_COPIES_$(part)), \
     $(copy)=$(call CHECKS_SIGNOFF_OUT,$(part))/parasitics/$(CHECKS_CORNER_$1).spef))
 
-# $1 mode, $2 corner, $3 netlists, $4 parasitics, $5 work folder
+# The top's SDC as the sign-off timed it at a mode and corner, with the
+# reference pins of its port budgets
+checks_flat_sdc = $(call CHECKS_SIGNOFF_OUT,mie_top)/timing/$1/$(CHECKS_CORNER_$2)/effective.sdc
+# OpenSTA, the sign-off's timer: $1 script, $2 log. The router's timer read
+# the crossbar's output budgets 34 ps tighter than the sign-off on the same
+# netlist, parasitics and SDC (Checks document, Flat timing).
+CHECKS_STA_RUN = sta -no_init -no_splash -exit $1 > $2 2>&1
+# $1 mode, $2 corner, $3 netlists, $4 parasitics, $5 work folder, $6 an SDC
+# in place of the sign-off's (for a bad input)
 checks_flat = mkdir -p $(strip $5) && CHECKS_MODE=$1 CHECKS_CORNER=$2 CHECKS_TOP=mie_top \
   CHECKS_LIBS="$(call checks_cell_libs,$2) $(CHECKS_SRAM_LIBS)" CHECKS_NETLISTS="$(strip $3)" CHECKS_SPEF="$(strip $4)" \
-  CHECKS_SDC=$(CHECKS_ROOT)/constraints/mie_top.$1.sdc CHECKS_REPORT=$(strip $5)/paths.rpt \
-  $(call CHECKS_TCL_RUN,$(CHECKS_DIR)/flat_timing.tcl,$(strip $5)/flat_timing.log); \
+  CHECKS_SDC=$(or $(strip $6),$(call checks_flat_sdc,$1,$2)) CHECKS_MODE_SDC=$(CHECKS_ROOT)/constraints/mie_top.$1.sdc \
+  CHECKS_REPORT=$(strip $5)/paths.rpt \
+  $(call CHECKS_STA_RUN,$(CHECKS_DIR)/flat_timing.tcl,$(strip $5)/flat_timing.log); \
   $(call checks_verdict,flat-$1-$2,$(strip $5)/flat_timing.log)
 
+# the four sessions side by side, about 3 GB and 4 minutes each
 check-flat-timing:
-	@rm -rf $(CHECKS_WORK)/flat; status=0; \
+	@rm -rf $(CHECKS_WORK)/flat && mkdir -p $(CHECKS_WORK)/flat; pids=; \
 	$(foreach mode,func shift,$(foreach corner,slow fast, \
 	  ( $(call checks_flat,$(mode),$(corner),$(CHECKS_FLAT_NETLISTS),$(call checks_flat_spef,$(corner)), \
-	    $(CHECKS_WORK)/flat/$(mode)_$(corner)) ) || status=1;)) \
+	    $(CHECKS_WORK)/flat/$(mode)_$(corner)) ) > $(CHECKS_WORK)/flat/$(mode)_$(corner).out 2>&1 & pids="$$pids $$!";)) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_WORK)/flat/$(mode)_$(corner).out)); \
 	exit $$status
 
 # ECO revision
@@ -188,7 +200,7 @@ checks_expect_failure = if ( $3 ) > $(call CHECKS_CASE,$1)/check.log 2>&1; then 
     echo "case $1: the check failed, but not with '$2'"; exit 1; fi; \
   echo "case $1: the check rejected the bad input, as it must"
 
-CHECKS_TEST_CASES := scan_cut scan_short reset_x vt util channels clocks clock_parasitics flat_timing eco_levels \
+CHECKS_TEST_CASES := scan_cut scan_short reset_x vt util channels clocks clock_parasitics flat_timing flat_units eco_levels \
   gds_stamps sdc_alone census
 .PHONY: test-checks $(addprefix test-check-,$(CHECKS_TEST_CASES))
 test-checks: $(addprefix test-check-,$(CHECKS_TEST_CASES))
@@ -263,6 +275,16 @@ test-check-flat_timing:
 	@$(call checks_expect_failure,flat_timing,no routed layout to time yet, \
 	  $(call checks_flat,func,slow,$$(cat $(call CHECKS_CASE,flat_timing)/netlists.txt), \
 	    $$(cat $(call CHECKS_CASE,flat_timing)/parasitics.txt),$(call CHECKS_CASE,flat_timing)/run))
+
+# The routed levels with the top's effective SDC of func at SS, its clock
+# periods written in ps: the check must refuse to time it.
+test-check-flat_units:
+	@$(call checks_case_folder,flat_units)
+	@$(checks_python) $(CHECKS_CASES)/checks_flat_units/make_case.py --sdc $(call checks_flat_sdc,func,slow) \
+	  --output $(call CHECKS_CASE,flat_units)/effective_ps.sdc
+	@$(call checks_expect_failure,flat_units,units were not read as the sign-off writes them, \
+	  $(call checks_flat,func,slow,$(CHECKS_FLAT_NETLISTS),$(call checks_flat_spef,slow),$(call CHECKS_CASE,flat_units)/run, \
+	    $(call CHECKS_CASE,flat_units)/effective_ps.sdc))
 
 # A build root whose ECO slice sign-off run has lost its netlist: the ECO
 # revision's flat timing must miss exactly that file.

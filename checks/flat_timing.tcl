@@ -1,4 +1,13 @@
 # Flat setup and hold of the top with every partition copy, one mode and corner a session
+#
+# It runs in OpenSTA, the timer of the sign-off, under the SDC that the
+# sign-off timed the top with at this mode and corner (its effective SDC,
+# which names the reference pin of each port budget). The port budgets then
+# count from the same registers as at sign-off and in the hand-off's SDC: the
+# top's own, since inside a partition's view no register is seen. Read
+# afresh, the mode's SDC would count them from the mean of every register of
+# the block, and the partitions' 30,431 flops would move that reference (see
+# the Checks document, Flat timing).
 
 proc fail {text} {
   puts "FAIL: flat $::mode $::corner: $text"
@@ -7,7 +16,7 @@ proc fail {text} {
 
 set mode [expr {[info exists ::env(CHECKS_MODE)] ? $::env(CHECKS_MODE) : "mode"}]
 set corner [expr {[info exists ::env(CHECKS_CORNER)] ? $::env(CHECKS_CORNER) : "corner"}]
-foreach name {CHECKS_TOP CHECKS_LIBS CHECKS_NETLISTS CHECKS_SPEF CHECKS_SDC CHECKS_REPORT} {
+foreach name {CHECKS_TOP CHECKS_LIBS CHECKS_NETLISTS CHECKS_SPEF CHECKS_SDC CHECKS_MODE_SDC CHECKS_REPORT} {
   if {![info exists ::env($name)] || $::env($name) == ""} {
     fail "$name is not set"
   }
@@ -20,7 +29,7 @@ set copies {}
 foreach item [lrange $::env(CHECKS_SPEF) 1 end] {
   lappend copies [split $item =]
 }
-set inputs [concat $::env(CHECKS_LIBS) $::env(CHECKS_NETLISTS) $top_spef $::env(CHECKS_SDC)]
+set inputs [concat $::env(CHECKS_LIBS) $::env(CHECKS_NETLISTS) $top_spef $::env(CHECKS_SDC) $::env(CHECKS_MODE_SDC)]
 foreach copy $copies {
   lappend inputs [lindex $copy 1]
 }
@@ -50,9 +59,25 @@ foreach copy $copies {
   read_spef -path $instance $path
 }
 
-set ::clock_tree_built 1
+# The sign-off writes its effective SDC in ns and fF. It names the reference
+# pins, so no clock arrival is asked for while it is read, and the
+# parasitics need not be read again after its loads.
+set_cmd_units -time ns -capacitance fF -resistance kohm
 read_sdc $::env(CHECKS_SDC)
+set_cmd_units -time ps -capacitance fF
 set_propagated_clock [all_clocks]
+# core_clk's period must read as the mode's own SDC sets it (ps), or the
+# effective SDC was read in the wrong units
+set sdc_file [open $::env(CHECKS_MODE_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp {create_clock -name core_clk -period ([0-9.]+)} $sdc_text -> intended]} {
+  fail "no period of core_clk in $::env(CHECKS_MODE_SDC)"
+}
+set period [get_property [get_clocks core_clk] period]
+if {abs($period - $intended) > 0.01} {
+  fail "core_clk reads a period of $period ps from $::env(CHECKS_SDC), where $::env(CHECKS_MODE_SDC) sets $intended ps: the units were not read as the sign-off writes them"
+}
 
 # Each partition's own functional SDC holds the SE pins of its scan flops at
 # 0 and cuts their SI setup (see the Constraints document, Scan flops in

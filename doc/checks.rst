@@ -175,9 +175,41 @@ netlists that the sign-off run of each level writes
 run's parasitics of the corner (``build/signoff/LEVEL/parasitics/SS.spef`` or
 ``FF.spef``), the top's plainly and each partition's once for each copy with
 ``read_spef -path`` (``u_slice0`` to ``u_slice3``, ``u_version``). Then it
-reads the mode's SDC of the top with propagated clocks and prints the worst
-and total negative setup and hold slack. The paths are written to
-``build/checks/flat/MODE_CORNER/paths.rpt``.
+reads the SDC that the top's sign-off run timed that mode and corner with
+(``build/signoff/mie_top/timing/MODE/SS/effective.sdc`` or ``FF``), with
+propagated clocks, and prints the worst and total negative setup and hold
+slack. The paths are written to ``build/checks/flat/MODE_CORNER/paths.rpt``.
+The four sessions run side by side (about 3 GB and 4 minutes each).
+
+Two choices decide what the check measures, both made for release 1.1 on
+the layout of run ``top-hold-27``:
+
+* The timer is OpenSTA (``sta``), the sign-off's own. On the top alone, with
+  the same netlist, parasitics and SDC, the router's timer read the output
+  budget of ``xb_out_data[56]`` at the slow corner as -6.2 ps where OpenSTA
+  and the sign-off read +27.9 ps: the two count the reference pin's latency
+  in an output delay differently (274.1 ps early with 20.6 ps of
+  reconvergence credit, against 328.7 ps late).
+* The port budgets count from the reference pins that the sign-off chose at
+  the top (its effective SDC). The mode's SDC picks the register nearest the
+  mean clock arrival, and at the top the sign-off leaves the partitions out of
+  that mean, since they are macros there; the hand-off's SDC names the same
+  kind of pin. Read afresh on the flat netlist, the SDC would count the
+  partitions' 30,431 flops as well, and the reference would move to a
+  partition's flop: at the fast corner from ``u_intake.answer_ticket[2]``
+  (255.6 ps) to one 23.7 ps earlier (231.9 ps). Against that reference, 570
+  inputs of the
+  controller port (``mc_req_*`` into the intake's head and skid registers)
+  miss hold by up to 18.8 ps at the fast corner (``mc_req_data[211]``: +4.9
+  ps against the sign-off's reference), and in shift mode five
+  inputs (``mc_tbl_req_ready`` and its like) by up to 21.4 ps at the slow
+  corner, on ``top-hold-27``. This is listed among the open items of the
+  README: a chip that times the block flat with a reference of its own choice
+  must take the port budgets from the hand-off's SDC.
+
+The effective SDC names its reference pins, so no clock arrival is asked
+for while it is read, and the parasitics need not be read again after the
+SDC's loads.
 
 To run it, each level must first pass a whole sign-off run, so that its
 final netlist and parasitics exist, and then ``make check-flat-timing``. Until
@@ -318,6 +350,13 @@ expected line.
    * - ``flat_timing``
      - Synthesized netlists with no parasitics
      - ``FAIL: flat func slow: no routed layout to time yet, missing ...``
+   * - ``flat_units``
+     - The top's effective SDC of ``func`` at SS from its sign-off run, with
+       every clock period written in ps, as an SDC in the project's units
+       would give it
+     - ``FAIL: flat func slow: core_clk reads a period of 1000000.000000 ps
+       from .../effective_ps.sdc, where .../mie_top.func.sdc sets 1000 ps: the
+       units were not read as the sign-off writes them``
    * - ``eco_levels``
      - Build root whose ECO slice sign-off run has lost its netlist, for the
        ECO revision's flat timing
@@ -333,7 +372,10 @@ expected line.
        hand-off's SDC check
      - ``FAIL ...mie_slice.func.sdc: does not stand alone, 4 lines: ...``
 
-The flat timing case only shows that missing parasitics fail.
+The flat timing cases show that missing parasitics fail and that an SDC
+read in the wrong units fails; no case shows a negative slack failing, which
+the check takes from the timer's worst slack. ``flat_units`` needs the routed
+levels and their sign-off runs, and so runs only on a full build.
 
 On the ECO revision the checks run exactly the same recipes and scripts as on
 the base revision, on other files, so the cases above stand for them too. The
