@@ -269,10 +269,11 @@ targets exist, so a missing ECO file fails in the check that reads it, and no
 check falls back on a file of the base revision. ``make signoff`` runs
 ``make checks-eco`` after ``make checks``.
 
-``make checks-eco`` ran on the build of run ``signoff-5`` after the ECO
-top's whole run on it (run ``checks-eco-5``), and every check passed:
+``make checks-eco`` ran on the build of release 1.1's run ``signoff-8``
+after the ECO top's whole run on it (run ``checks-8``), and every check
+passed:
 
-.. list-table:: ``make checks-eco``, run ``checks-eco-5``
+.. list-table:: ``make checks-eco``, run ``checks-8``
    :header-rows: 1
 
    * - Check
@@ -289,9 +290,13 @@ top's whole run on it (run ``checks-eco-5``), and every check passed:
      - PASS, 207.2 to 285.4 ps at the slow corner and 114.6 to 154.2 ps at
        the fast corner (cap 400)
    * - Flat timing, func
-     - PASS, setup +21.8 ps at SS, hold +13.0 ps at FF
+     - PASS, setup +14.9 ps at SS, hold +0.4 ps at FF
    * - Flat timing, shift
-     - PASS, setup +840.6 ps at SS, hold +13.0 ps at FF
+     - PASS, setup +863.8 ps at SS, hold +3.5 ps at FF
+
+Release 1.0's run ``checks-eco-5`` had given the same figures but for flat
+timing (+21.8 ps and +13.0 ps, with the check of that time on release 1.0's
+top).
 
 An earlier trial on a copy of the build tree, before ``signoff-5``, had
 failed the top's chain 7: repair had put a clock inverter (``CKINVDCx20``)
@@ -387,8 +392,13 @@ and is named by its place in the link folder.
 Results
 -------
 
-From ``make checks``, the last step of the closure run ``signoff-5``
-(commit ``9938861``), on its final layouts and sign-off outputs.
+From ``make checks``, the last step of release 1.1's run ``signoff-8``
+(commit ``4e2ccf3``), on its final layouts and sign-off outputs (run
+``checks-8``). The partitions' figures equal those of release 1.0's closure
+run ``signoff-5``; the top is laid out again, and its figures there were
+7.9% SLVT, ``core_clk`` 148.3 to 467.1 ps, ``reg_clk`` 495.6 to 535.0 ps,
+``xbar_clk`` 272.2 to 296.3 ps, and flat +21.9 ps and +13.0 ps in func,
++840.6 ps and +13.0 ps in shift, with the check of that time.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +414,7 @@ From ``make checks``, the last step of the closure run ``signoff-5``
    * - SLVT share
      - PASS, 0.3%
      - PASS, 1.0%
-     - PASS, 7.9%
+     - PASS, 5.6%
    * - Utilization, synthesized
      - PASS, 54.4%
      - PASS, 51.7%
@@ -416,8 +426,8 @@ From ``make checks``, the last step of the closure run ``signoff-5``
    * - Clock insertion delay, slow corner
      - PASS, 207.1 to 285.9 ps (cap 400)
      - PASS, 225.6 to 296.3 ps (cap 400)
-     - ``core_clk`` PASS, 148.3 to 467.1 ps (cap 550); ``reg_clk`` PASS,
-       495.6 to 535.0 ps (cap 690); ``xbar_clk`` PASS, 272.2 to 296.3 ps
+     - ``core_clk`` PASS, 160.1 to 526.0 ps (cap 550); ``reg_clk`` PASS,
+       483.4 to 522.6 ps (cap 690); ``xbar_clk`` PASS, 285.8 to 323.2 ps
        (cap 400)
    * - Reset from X
      -
@@ -426,13 +436,13 @@ From ``make checks``, the last step of the closure run ``signoff-5``
    * - Flat timing, func
      -
      -
-     - PASS, setup +21.9 ps at SS, hold +13.0 ps at FF
+     - PASS, setup +14.9 ps at SS, hold +0.4 ps at FF
    * - Flat timing, shift
      -
      -
-     - PASS, setup +840.6 ps at SS, hold +13.0 ps at FF
+     - PASS, setup +863.8 ps at SS, hold +3.5 ps at FF
 
 The clock figures are nominal insertion delays on the extracted parasitics.
 At the fast corner they are 114.5 to 154.0 ps (slice), 128.2 to 167.9 ps
-(version), and 77.6 to 266.0 ps, 282.4 to 303.1 ps and 156.0 to 179.2 ps
+(version), and 90.0 to 288.7 ps, 269.2 to 290.4 ps and 164.5 to 192.0 ps
 for the top's three clocks.

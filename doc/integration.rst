@@ -69,8 +69,9 @@ gives the same file and the same sum.
 LEF, Liberty at SS, TT and FF, netlist, one SPEF and the SDC of the routed
 database. The top's build and sign-off read the partitions' views from
 there. The SDC in these folders is the layout flow's functional file alone,
-and the top's asks for 60 ps more hold on the ``axi_`` inputs than the
-sign-off does, so the chip should take its constraints from the hand-off.
+and the top's asks for 100 ps more hold on the ``axi_`` inputs and on
+``scan_in[6]`` than the sign-off does, so the chip should take its
+constraints from the hand-off.
 
 Pins
 ----
@@ -280,11 +281,19 @@ input or output delay. Every input is modelled as driven by
      - 0 to 455
      - 0 to 455
 
-The mean arrival is the average latency of the clock at the block's own
-registers. The sign-off helper picks the register clock pin whose latency
+The mean arrival is the average latency of the clock at the top's own
+registers. The partitions are macros at the top, and their registers are
+not counted. The sign-off helper picks the register clock pin whose latency
 lies nearest that mean, and the hand-off's SDC names it with
 ``-reference_pin`` on every such input and output delay, so the budget
-counts from the edge as that register sees it. The ``axi_`` budgets count
+counts from the edge as that register sees it. For ``core_clk`` that pin is
+``u_intake.answer_ticket[2]$_DFF_P_/CLK``, 255.6 ps after the clock pin at
+FF in release 1.1. A chip that times the block flat and lets the helper
+pick the pin again counts the partitions' 30,431 flops as well, and the
+reference moves to a partition's flop 23.7 ps earlier: 570 ``mc_req_*``
+inputs then read up to 18.8 ps of hold short at FF, against at least +2.4
+ps with the hand-off's pins. Take the reference pins from the hand-off's
+SDC. The ``axi_`` budgets count
 from the forwarded clock's edge at the ``reg_clk_out`` pin, so they see only
 the spread of the register tree behind the pin.
 
@@ -415,14 +424,37 @@ exactly which files differ. The rule is given in Sassafras-MIE
 specification, ECO revision, and in Sassafras-MIE interface, Read check of
 the ECO revision.
 
+Release 1.1
+-----------
+
+Release 1.1 lays the top out again; the partitions and the block's pins
+are release 1.0.1's (``runs/release-1.1.rst``). What changes for
+integration is in the top's Liberty views and its clock tree:
+
+- Hold at the controller port's inputs. The top has 404 hold cells on the
+  ``mc_`` port where release 1.0.1 had 1,879, so the inputs' hold times in
+  the Liberty views rose: the largest value in the ``mc_`` hold tables is
+  259.5 ps at FF (221.1 ps in release 1.0.1) and 464.0 ps at SS (402.6 ps).
+  The budget is unchanged (the input may change from the reference pin's
+  edge on), and the sign-off's hold slack on these inputs is at least +2.4
+  ps at FF.
+- Insertion delay. ``core_clk`` reaches the top's registers 160.1 to 526.0
+  ps after its pin at SS (90.0 to 288.7 ps at FF), ``xbar_clk`` 285.8 to
+  323.2 ps and ``reg_clk`` 483.4 to 522.6 ps at SS, within the caps above.
+  The table port's response registers are clocked from a branch of their own
+  about 33 ps before the mean (Floorplan, Port registers and hold). The
+  views' clock tree path arcs for ``core_clk`` at FF span 120.9 to 309.6
+  ps (133.1 to 325.4 ps in release 1.0.1).
+
 Open items
 ----------
 
-At release 1.0 nothing is open: both revisions pass sign-off at every
-level, in whole runs and in the sign-off command's release runs, and
-``signoff/pending`` is empty (README, Release 1.0). Items that open later
-stand in ``signoff/pending`` and in the README, together with the runs that
-measured them. Check both before taking a set of views.
+At release 1.1 one item is open: the top's power aim of 130.0 mW. The
+sign-off bounds power at release 1.0.1's figure of each revision (131.50
+and 131.53 mW), and the aim is listed in ``signoff/pending`` under
+``top_power_aim`` (README, Release 1.1). Items that open later stand in
+``signoff/pending`` and in the README, together with the runs that measured
+them. Check both before taking a set of views.
 
 What the sign-off does not judge, and integration should know: ASAP7 has no
 LVS deck, so the layout's wiring is traced to the cells' pins and no device

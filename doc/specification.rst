@@ -110,10 +110,10 @@ them (every placed cell but taps, end caps and fillers). This is the planned
 size from here on. The estimate of about 117,000 that the plan started from
 left out repair buffers, the clock trees and the port buffers, which add
 21,843 cells to the 123,174 of synthesis. The table gives the counts of
-the final layouts of the base revision (``make census``): the partitions'
-from run ``signoff-5`` (release 1.0.1 has the same layouts), the top's from
-run ``top-hold-27``, the layout that the release 1.1 scripts build, with
-release 1.0.1's top (``signoff-5``) beside it. Setup repair includes the
+the final layouts of the base revision (``make census``) of release 1.1
+(run ``signoff-8``; its partitions are those of release 1.0.1 and 1.0, bit
+for bit, and its top is the layout of run ``top-hold-27``), with release
+1.0.1's top (``signoff-5``, the same layout as ``signoff-7``) beside it. Setup repair includes the
 buffers for slew and load, and port buffers are counted apart.
 
 .. list-table::

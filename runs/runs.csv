@@ -114,3 +114,17 @@ top-hold-25,mie_top,route (census only),not recorded,not recorded,not recorded,n
 top-hold-26,mie_top,route (census only; the same DEF as top-hold-27),not recorded,not recorded,not recorded,not recorded,not run,not recorded
 top-hold-27,mie_top,sign-off (whole run; SIGNOFF FAIL: record on cell area; goals open on power),0.0149,0.000,0.0024,not recorded,0,2444
 top-hold-27,mie_top_eco,sign-off (whole run; SIGNOFF FAIL: record on cell area; goals open on power),0.0149,0.000,0.0024,not recorded,0,2444
+checks-top-hold-27,all,own checks of both revisions on the top-hold-27 build (flat timing FAIL at the ports: reference pins picked over every register; laypnr's timer on output budgets; the rest passed),-0.0062,-0.018,-0.0223,not recorded,not run,not recorded
+checks-top-hold-27b,all,flat timing of both revisions on the top-hold-27 build with release 1.1's check (passed),0.0149,0.000,0.0004,not recorded,not run,not recorded
+signoff-8,mie_slice,sign-off (whole run; SIGNOFF PASS),0.065,0.000,0.011,not recorded,0,4637
+signoff-8,mie_version,sign-off (whole run; SIGNOFF PASS),0.041,0.000,0.012,not recorded,0,3866
+signoff-8,mie_slice_eco,sign-off (whole run; SIGNOFF PASS),0.063,0.000,0.011,not recorded,0,4658
+signoff-8,mie_top,sign-off (whole run; SIGNOFF PASS),0.0149,0.000,0.0024,not recorded,0,2444
+signoff-8,mie_top_eco,sign-off (whole run; SIGNOFF PASS),0.0149,0.000,0.0024,not recorded,0,2444
+checks-8,all,own checks of both revisions on the signoff-8 build (all passed; flat timing),0.0149,0.000,0.0004,not recorded,not run,not recorded
+release-3,mie_slice,release run on the signoff-8 build (SIGNOFF PASS),0.065,0.000,0.011,not recorded,0,4637
+release-3,mie_version,release run on the signoff-8 build (SIGNOFF PASS),0.041,0.000,0.012,not recorded,0,3866
+release-3,mie_slice_eco,release run on the signoff-8 build (SIGNOFF PASS),0.063,0.000,0.011,not recorded,0,4658
+release-3,mie_top,release run on the signoff-8 build (SIGNOFF PASS),0.0149,0.000,0.0024,not recorded,0,2444
+release-3,mie_top_eco,release run on the signoff-8 build (SIGNOFF PASS),0.0149,0.000,0.0024,not recorded,0,2444
+handoff-3,all,make handoff of both revisions on the signoff-8 build (every SDC stands alone),not recorded,not recorded,not recorded,not recorded,not run,not recorded

@@ -517,3 +517,8 @@ Open after ``top-hold-27``
 * Release 1.1 itself: with the power target open the release bars cannot
   pass, so ``make signoff SIGNOFF_ARGS=--record``, ``make release`` and
   ``make handoff`` in a clean clone were not run.
+
+Release 1.1 was made from these scripts afterwards, with the power goal
+turned into a bound at release 1.0.1's figure and the 130.0 mW aim kept
+open (``runs/release-1.1.rst``). Its clean build gave this layout again, bit
+for bit.
