@@ -24,11 +24,13 @@ module mie_table_memory
     bit  enabled = 1'b1;
     bit  started = 1'b0;
     bit  trace = 1'b0;
+    int  stray_percent = 0;
 
     // Activity, read by the tests
     int  reads;
     int  writes;
     int  errors;
+    int  strays;
     int  last_number;
     bit  last_write;
     int  reads_of [int unsigned];
@@ -55,6 +57,8 @@ module mie_table_memory
     logic         held_write;
     logic [39:0]  held_addr;
     logic [255:0] held_data;
+    bit           answered;
+    logic [255:0] stray_data;
 
     initial begin
         trace = $test$plusargs("trace_table");
@@ -70,6 +74,7 @@ module mie_table_memory
         reads = 0;
         writes = 0;
         errors = 0;
+        strays = 0;
         held_valid = 1'b0;
         cycle = 0;
         top_response_cycle = 0;
@@ -160,6 +165,7 @@ module mie_table_memory
         end
 
         rsp_valid <= 1'b0;
+        answered = 1'b0;
         if (busy) begin
             if (countdown > 0) begin
                 countdown--;
@@ -167,6 +173,7 @@ module mie_table_memory
                 rsp_valid <= 1'b1;
                 rsp_data  <= pending_valid ? pending_data : {8{32'hDEAD_BEEF}};
                 busy = 1'b0;
+                answered = 1'b1;
                 if (pending_valid && last_number == NODE_COUNT - 1) begin
                     top_responses++;
                     top_response_cycle = cycle;
@@ -228,6 +235,16 @@ module mie_table_memory
         end
 
         req_ready <= enabled && ($urandom_range(99) >= stall_percent);
+
+        // A stray response goes out only with nothing outstanding, and ready is
+        // held low in its cycle, so no request transfers on the edge that samples it.
+        if (stray_percent > 0 && started && !busy && !answered && $urandom_range(99) < stray_percent) begin
+            for (int w = 0; w < 8; w++) stray_data[32*w +: 32] = $urandom;
+            rsp_valid <= 1'b1;
+            rsp_data  <= stray_data;
+            req_ready <= 1'b0;
+            strays++;
+        end
     end
 
 endmodule

@@ -380,6 +380,7 @@ task automatic test_directed();
     test_handles_full(key);
     test_free_entry_edge(key);
     test_word_neighbour(key);
+    test_stray_response();
 
     // a fill while a lookup arrives every cycle must complete before the stream ends
     start = total_errors();
@@ -2037,4 +2038,30 @@ task automatic test_busy_after_spill();
     if (spills_after != spills_before + 1)
         fail($sformatf("busy_after_spill: %0d spills, expected one", spills_after - spills_before));
     report_case('{"busy_after_spill"}, "busy_after_spill", start);
+endtask
+
+// Table responses with nothing outstanding are ignored: stray pulses from the
+// table between the walker's requests and while a request waits for ready,
+// through fills, spills and refills of dirty regions
+task automatic test_stray_response();
+    int           start;
+    int unsigned  regions [$];
+
+    start = total_errors();
+    u_table.delay_min = 2;
+    u_table.delay_max = 6;
+    u_table.stall_percent = 30;
+    u_table.stray_percent = 20;
+    u_table.strays = 0;
+    for (int k = 0; k < 4; k++) regions.push_back(20'h0C0D0 + 20'(k * 3));
+    foreach (regions[i]) u_mc.send_advance(sector_address(regions[i], 0));
+    foreach (regions[i]) u_mc.send_write(sector_address(regions[i], 1), random_data());
+    drain("stray responses: advances");
+    evict_and_check(regions, "stray responses");
+    u_table.stray_percent = 0;
+    u_table.stall_percent = 0;
+    reg_expect(REG_STATUS, 32'h0, 32'h2);
+    if (u_table.strays < 200) fail($sformatf("stray responses: only %0d sent", u_table.strays));
+    $display("stray responses: %0d sent", u_table.strays);
+    report_case('{"table_port"}, "stray_response", start);
 endtask
