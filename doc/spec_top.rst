@@ -318,9 +318,13 @@ directly. ``tbl_req_ready`` to the walker is a flip-flop that is high only
 while that register will be empty at the next edge, so a request is taken
 exactly once and held until ``mc_tbl_req_ready``. This costs half the rate,
 which does not matter because the walker has one request outstanding.
-``mc_tbl_rsp_valid`` is registered into ``tbl_rsp_valid``, and the response
-data is captured behind a clock gate on the same edge. Each direction adds one
-cycle.
+A flip-flop marks a request outstanding from the edge on which it transfers
+(``mc_tbl_req_valid`` and ``mc_tbl_req_ready`` high) until its response.
+``mc_tbl_rsp_valid`` while that flag is set is registered into
+``tbl_rsp_valid``, and the response data is captured behind a clock gate on
+the same edge. A response with nothing outstanding, including one on the edge
+that transfers the request, neither reaches the walker nor loads the data
+register. Each direction adds one cycle.
 
 Crossbar stages
 ---------------

@@ -97,9 +97,13 @@ flip-flop, except ``op_ready``, which is decoded from the control state.
 
 The table port follows the ``mc_tbl_`` rules of the interface document. The
 walker has at most one request outstanding, holds a request unchanged until it
-is taken, and waits for the response to every request, a write included. A
-response must arrive at least one cycle after the edge that took its request.
-A response with nothing outstanding is ignored.
+is taken, and waits for the response to every request, a write included. It
+counts a request as outstanding from the edge on which the table port stage
+takes it, which may be before the request transfers at ``mc_tbl_``, and takes
+any response that comes after that edge as its answer. The table port stage
+passes on only the response to a request that has transferred, so a response
+with nothing outstanding at ``mc_tbl_`` never reaches the walker (see Top level,
+Table port stage).
 
 Node addressing
 ---------------

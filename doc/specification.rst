@@ -357,7 +357,24 @@ registers in ``u_clocks``. From there on an RTL change needs a reason from a
 report, a review or a failing test, and is listed here with that reason. The
 testbench, constraints and layout scripts may still change.
 
-No RTL change has been made since.
+One RTL change has been made since:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The table port stage passes a table response to the walker, and opens
+       the response data's clock gate, only while a request that has
+       transferred at ``mc_tbl_`` is outstanding: one flip-flop, set on the
+       transfer and cleared by the response (Top level, Table port stage).
+     - A failing test: the testbench's directed case ``table_port
+       stray_response``. A single ``mc_tbl_rsp_valid`` pulse with nothing
+       outstanding, on the edge at which the stage took the walker's request
+       or while that request waited for ``mc_tbl_req_ready``, was taken as
+       the walker's answer. The fill's check then failed, set
+       ``STATUS.INTEGRITY`` and refused every later request, where the
+       interface says that such a response is ignored.
 
 ECO revision
 ------------

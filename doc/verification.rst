@@ -340,7 +340,8 @@ Review cases
 Each id of the Design review and each bench test of the protocol models
 (Protocol models, "Bench tests") maps to one named test. A line of this table
 is printed as ``CASE <id> <test> PASS`` by the run that holds the test. R10 and
-R11 concern the floorplan and are not checked by the bench.
+R11 concern the floorplan and are not checked by the bench. The row
+``table_port`` checks a rule of the interface document.
 
 .. list-table::
    :header-rows: 1
@@ -464,6 +465,14 @@ R11 concern the floorplan and are not checked by the bench.
      - ``directed``
      - 48 alternating advances and lookups of two sets of one SRAM word, warm
        and cold. Both regions read back and refill at their versions.
+   * - ``table_port`` (interface, Table port)
+     - ``stray_response``
+     - ``directed``
+     - Single ``mc_tbl_rsp_valid`` pulses with random data, each with nothing
+       outstanding and ``mc_tbl_req_ready`` low on its edge, on a fifth of the
+       cycles that allow one (at least 200), through advances, writes,
+       evictions and refills of four regions. Every request gets its expected
+       response and ``STATUS.INTEGRITY`` stays 0.
    * - ``tamper_shared_node``
      - ``shared_leaf``
      - ``tamper_spill``

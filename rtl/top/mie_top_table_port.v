@@ -63,11 +63,20 @@ module mie_top_table_port (
     end
 
     // response stage
+    // A request is outstanding from the edge on which it transfers at the
+    // port until its response. A response comes at the earliest on the edge
+    // after that transfer, and one that arrives with nothing outstanding is
+    // dropped here: it neither reaches the walker nor loads the data register.
+    reg  outstanding;
+    wire response = mc_tbl_rsp_valid & outstanding;
+
     always @(posedge clk) begin
         if (!reset_n) begin
+            outstanding <= 1'b0;
             walker_rsp_valid <= 1'b0;
         end else begin
-            walker_rsp_valid <= mc_tbl_rsp_valid;
+            outstanding <= forward | (outstanding & ~mc_tbl_rsp_valid);
+            walker_rsp_valid <= response;
         end
     end
 
@@ -75,7 +84,7 @@ module mie_top_table_port (
 
     mie_clock_gate u_response_gate (
         .clk        (clk),
-        .enable     (mc_tbl_rsp_valid),
+        .enable     (response),
         .test_enable(scan_en),
         .gated_clk  (response_clk)
     );
