@@ -185,9 +185,9 @@ The integrator balances three things:
   and ``xbar_clk`` must reach the registers that drive ``xb_in_data`` and
   capture ``xb_out_data`` (in a column, the neighbouring copies) balanced to
   that arrival.
-- The AXI4-Lite master must be clocked by ``reg_clk_out``, or by a clock
-  balanced to it, because the ``axi_`` ports are timed at the pin against
-  it. The delay of the chip's tree from that pin to the master's registers
+- The AXI4-Lite master must be clocked from ``reg_clk_out``, which stops
+  during a core reset and restarts in a phase that the end of the reset
+  sets. The ``axi_`` ports are timed at the pin against it. The delay of the chip's tree from that pin to the master's registers
   is spent within the ``axi_`` budgets.
 
 The insertion delay caps and how they were derived are in Floorplan, Clock

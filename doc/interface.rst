@@ -77,12 +77,15 @@ so ``reg_clk_out`` stays low while the core domain is in reset.
 
 The second edge after the pin falls is the last on which a port of the
 domain can complete a transfer, and such a transfer counts as in flight when
-the reset starts. From the cycle after it the domain is in reset, and its ports
+the reset starts. A register read or write in flight at a register reset gets
+no response, and the write may or may not take effect. From the cycle after it the domain is in reset, and its ports
 accept nothing: ``mc_req_ready`` is low
 during a core reset, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low
-during a register reset (and during a core reset, since ``reg_clk_out`` stops),
-and the crossbar stages output zeros during a crossbar reset. Outputs that
-carry a valid are low in reset.
+during a register reset, and the crossbar stages output zeros during a
+crossbar reset. Outputs that carry a valid are low in reset. During a core
+reset ``reg_clk_out`` stops, so the register port makes no transfer, and its
+outputs keep their values (random at power-up until the register reset has
+been seen).
 
 What each reset does alone:
 
@@ -287,10 +290,11 @@ Latency and rate
 
 A read or write whose region is cached, without contention, responds 33 cycles
 after it is accepted: ``mc_rsp_valid`` is first sampled high on the 33rd rising
-edge after the edge that accepted the request (the limit is 36). With version
-hits and ``mc_rsp_ready`` held high, the block accepts one request every cycle
-(``mc_req_ready`` stays high with ``mc_req_valid`` high). Misses, fills, spills
-and advances of uncached regions take longer and may stall the intake.
+edge after the edge that accepted the request (the limit is 36). With reads
+and writes that hit and ``mc_rsp_ready`` held high, the block accepts one
+request every cycle (``mc_req_ready`` stays high with ``mc_req_valid`` high).
+Advances, of cached regions too, and misses, fills and spills take longer and
+may stall the intake.
 
 Such a stream adds only a few cycles of latency. Sectors are dealt to the
 four slices in turn, and each slice checks one sector every four cycles, so no
@@ -345,12 +349,14 @@ It issues one request at a time and waits for its response.
      - 256
      - Node contents for a read; ignored for a write
 
-Every request, read or write, gets exactly one response, after any number of
-cycles. A response that arrives with no request outstanding is ignored. A
-core reset abandons an outstanding request, so the controller must reset or
-drain its side of this port together with ``core_rst_n``: a response to the
-old request that arrived after the engine is armed again would be taken as
-the answer to a new read and set a false integrity error.
+Every request, read or write, gets exactly one response, at the earliest on
+the edge after the one that transfers the request. A request is outstanding
+from the edge on which it transfers until its response, and a response that
+arrives with no request outstanding is ignored. A core reset abandons an
+outstanding request, so the controller must reset or drain its side of this
+port together with ``core_rst_n``: a response to the old request that arrived
+after a new read had transferred would be taken as that read's answer and set
+a false integrity error.
 
 Table layout
 ~~~~~~~~~~~~
@@ -362,6 +368,7 @@ region 4i+j. Level L (1 to 9) node i holds the MACs of the four level L-1 nodes
 the single top node, and the on-chip root is the MAC of the top node. Node
 number n of level L node i is i plus the count of all nodes in lower levels
 (sum over l < L of 2^(18-2l)), and its byte address is ``TBL_BASE + 32*n``.
+``TBL_BASE`` must leave the whole table (349,525 nodes) below 2^40.
 
 A node's MAC is computed as a sector's, with x0 = ``64'h80400C0C00000002``, x3 =
 n, x4 = 0 and the node's four words absorbed. A computed MAC of zero is
@@ -379,8 +386,9 @@ error (``STATUS.INTEGRITY``), after which the walker stops, every waiting and
 later read fails, and every new request is refused, until a core reset. In
 detail: a read or write whose result leaves its slice from the second cycle
 after the error is set gets FAIL with a zero tag, whether it was waiting for a
-fill or already running. An advance already accepted gets its normal OK.
-Every request accepted after the error is set gets REFUSED.
+fill or already running. A request still waiting in the intake when the error
+is set (at most the two accepted last) gets REFUSED, like every request
+accepted after it. An advance that has left the intake gets its normal OK.
 
 Crossbar stages (``xb_in``, ``xb_out``, ``xbar_clk``)
 -----------------------------------------------------
@@ -566,7 +574,9 @@ fills the version table in DRAM with zeros, writes ``TBL_BASE`` and sets
 ``ARMED``. It keeps both copies until the next core reset. Clearing and setting
 ``ENABLE`` again, or a register reset, does not change them. A new key takes
 effect only after a core reset, because the table's MACs and the root are bound
-to the key.
+to the key. Software must arm with a key that it has not used before the last
+core reset, since versions restart at zero and a tag made earlier under the
+same key would pass again.
 
 A key write whose ``axi_bvalid`` rises on the first or second ``core_clk`` edge
 after ``core_rst_n`` falls is in flight when the core reset starts. Its word is
