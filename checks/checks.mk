@@ -145,11 +145,17 @@ checks_flat_sdc = $(call CHECKS_SIGNOFF_OUT,mie_top)/timing/$1/$(CHECKS_CORNER_$
 # the crossbar's output budgets 34 ps tighter than the sign-off on the same
 # netlist, parasitics and SDC (Checks document, Flat timing).
 CHECKS_STA_RUN = sta -no_init -no_splash -exit $1 > $2 2>&1
+# The partitions' shared SDC, whose SRAM derates the check applies flat,
+# then each partition's mode SDC, which names its SRAM cell
+checks_sram_sdc = $(CHECKS_ROOT)/constraints/partition.sdc \
+  $(foreach part,$(CHECKS_PARTITIONS),$(CHECKS_ROOT)/constraints/$(part).$1.sdc)
 # $1 mode, $2 corner, $3 netlists, $4 parasitics, $5 work folder, $6 an SDC
-# in place of the sign-off's (for a bad input)
+# in place of the sign-off's, $7 SDCs in place of checks_sram_sdc (for bad
+# inputs)
 checks_flat = mkdir -p $(strip $5) && CHECKS_MODE=$1 CHECKS_CORNER=$2 CHECKS_TOP=mie_top \
   CHECKS_LIBS="$(call checks_cell_libs,$2) $(CHECKS_SRAM_LIBS)" CHECKS_NETLISTS="$(strip $3)" CHECKS_SPEF="$(strip $4)" \
   CHECKS_SDC=$(or $(strip $6),$(call checks_flat_sdc,$1,$2)) CHECKS_MODE_SDC=$(CHECKS_ROOT)/constraints/mie_top.$1.sdc \
+  CHECKS_SRAM_SDC="$(or $(strip $7),$(call checks_sram_sdc,$1))" \
   CHECKS_REPORT=$(strip $5)/paths.rpt \
   $(call CHECKS_STA_RUN,$(CHECKS_DIR)/flat_timing.tcl,$(strip $5)/flat_timing.log); \
   $(call checks_verdict,flat-$1-$2,$(strip $5)/flat_timing.log)
@@ -200,7 +206,8 @@ checks_expect_failure = if ( $3 ) > $(call CHECKS_CASE,$1)/check.log 2>&1; then 
     echo "case $1: the check failed, but not with '$2'"; exit 1; fi; \
   echo "case $1: the check rejected the bad input, as it must"
 
-CHECKS_TEST_CASES := scan_cut scan_short reset_x vt util channels clocks clock_parasitics flat_timing flat_units eco_levels \
+CHECKS_TEST_CASES := scan_cut scan_short reset_x vt util channels clocks clock_parasitics flat_timing flat_units flat_sram \
+  eco_levels \
   gds_stamps sdc_alone census
 .PHONY: test-checks $(addprefix test-check-,$(CHECKS_TEST_CASES))
 test-checks: $(addprefix test-check-,$(CHECKS_TEST_CASES))
@@ -285,6 +292,17 @@ test-check-flat_units:
 	@$(call checks_expect_failure,flat_units,units were not read as the sign-off writes them, \
 	  $(call checks_flat,func,slow,$(CHECKS_FLAT_NETLISTS),$(call checks_flat_spef,slow),$(call CHECKS_CASE,flat_units)/run, \
 	    $(call CHECKS_CASE,flat_units)/effective_ps.sdc))
+
+# The slice's mode SDC naming an SRAM cell that the block does not hold:
+# the check must refuse to time the SRAMs without their derate.
+test-check-flat_sram:
+	@$(call checks_case_folder,flat_sram)
+	@$(checks_python) $(CHECKS_CASES)/checks_flat_sram/make_case.py --sdc $(CHECKS_ROOT)/constraints/mie_slice.func.sdc \
+	  --output $(call CHECKS_CASE,flat_sram)/mie_slice.func.sdc
+	@$(call checks_expect_failure,flat_sram,the SRAM cell .* has no instance, \
+	  $(call checks_flat,func,slow,$(CHECKS_FLAT_NETLISTS),$(call checks_flat_spef,slow),$(call CHECKS_CASE,flat_sram)/run,, \
+	    $(CHECKS_ROOT)/constraints/partition.sdc $(call CHECKS_CASE,flat_sram)/mie_slice.func.sdc \
+	    $(CHECKS_ROOT)/constraints/mie_version.func.sdc))
 
 # A build root whose ECO slice sign-off run has lost its netlist: the ECO
 # revision's flat timing must miss exactly that file.

@@ -16,7 +16,7 @@ proc fail {text} {
 
 set mode [expr {[info exists ::env(CHECKS_MODE)] ? $::env(CHECKS_MODE) : "mode"}]
 set corner [expr {[info exists ::env(CHECKS_CORNER)] ? $::env(CHECKS_CORNER) : "corner"}]
-foreach name {CHECKS_TOP CHECKS_LIBS CHECKS_NETLISTS CHECKS_SPEF CHECKS_SDC CHECKS_MODE_SDC CHECKS_REPORT} {
+foreach name {CHECKS_TOP CHECKS_LIBS CHECKS_NETLISTS CHECKS_SPEF CHECKS_SDC CHECKS_MODE_SDC CHECKS_SRAM_SDC CHECKS_REPORT} {
   if {![info exists ::env($name)] || $::env($name) == ""} {
     fail "$name is not set"
   }
@@ -29,7 +29,8 @@ set copies {}
 foreach item [lrange $::env(CHECKS_SPEF) 1 end] {
   lappend copies [split $item =]
 }
-set inputs [concat $::env(CHECKS_LIBS) $::env(CHECKS_NETLISTS) $top_spef $::env(CHECKS_SDC) $::env(CHECKS_MODE_SDC)]
+set inputs [concat $::env(CHECKS_LIBS) $::env(CHECKS_NETLISTS) $top_spef $::env(CHECKS_SDC) $::env(CHECKS_MODE_SDC) \
+  $::env(CHECKS_SRAM_SDC)]
 foreach copy $copies {
   lappend inputs [lindex $copy 1]
 }
@@ -52,6 +53,43 @@ foreach path $::env(CHECKS_NETLISTS) {
 }
 link_design $::env(CHECKS_TOP)
 
+# The SRAMs have a typical view only, so the partitions' constraints derate
+# their cells by 10% each way (Constraints document, Derates). The factors
+# are read from the partitions' shared SDC and the SRAM cell of each
+# partition from its mode SDC (CHECKS_SRAM_SDC: that file first, then the
+# mode SDCs), so that flat, the SRAM cells inside every copy get the same
+# derate, where the top's SDC gives them the 5% of other cells. Each named
+# SRAM cell must have instances in the linked design.
+set sram_sdcs $::env(CHECKS_SRAM_SDC)
+set sdc_file [open [lindex $sram_sdcs 0]]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set sram_derates {}
+foreach edge {early late} {
+  if {![regexp "set_timing_derate -$edge (\[0-9.\]+) -cell_delay \\\[get_lib_cells \\*/\\\$sram_cell\\\]" \
+          $sdc_text -> factor]} {
+    fail "no $edge derate of the SRAM cells in [lindex $sram_sdcs 0]"
+  }
+  dict set sram_derates $edge $factor
+}
+set sram_cells {}
+foreach path [lrange $sram_sdcs 1 end] {
+  set sdc_file [open $path]
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  if {![regexp {set sram_cell (\S+)} $sdc_text -> cell]} {
+    fail "no SRAM cell named in $path"
+  }
+  set instances [get_cells -hierarchical -filter "ref_name == $cell" *]
+  if {[llength $instances] == 0} {
+    fail "the SRAM cell $cell that $path names has no instance in $::env(CHECKS_TOP)"
+  }
+  lappend sram_cells $cell [llength $instances]
+}
+if {[llength $sram_cells] == 0} {
+  fail "no partition SDC names an SRAM cell"
+}
+
 # parasitics
 read_spef $top_spef
 foreach copy $copies {
@@ -66,6 +104,13 @@ set_cmd_units -time ns -capacitance fF -resistance kohm
 read_sdc $::env(CHECKS_SDC)
 set_cmd_units -time ps -capacitance fF
 set_propagated_clock [all_clocks]
+foreach {cell count} $sram_cells {
+  foreach edge {early late} {
+    set_timing_derate -$edge [dict get $sram_derates $edge] -cell_delay [get_lib_cells */$cell]
+  }
+  puts "flat $mode $corner: $count cells of $cell derated [dict get $sram_derates early] early,\
+    [dict get $sram_derates late] late"
+}
 # core_clk's period must read as the mode's own SDC sets it (ps), or the
 # effective SDC was read in the wrong units
 set sdc_file [open $::env(CHECKS_MODE_SDC)]

@@ -177,8 +177,13 @@ run's parasitics of the corner (``build/signoff/LEVEL/parasitics/SS.spef`` or
 ``read_spef -path`` (``u_slice0`` to ``u_slice3``, ``u_version``). Then it
 reads the SDC that the top's sign-off run timed that mode and corner with
 (``build/signoff/mie_top/timing/MODE/SS/effective.sdc`` or ``FF``), with
-propagated clocks, and prints the worst and total negative setup and hold
-slack. The paths are written to ``build/checks/flat/MODE_CORNER/paths.rpt``.
+propagated clocks. The SRAM cells of every partition copy then get the derate
+that the partitions' constraints give them, 10% each way (Constraints
+document, Derates), where the top's SDC would give them the 5% of other
+cells: the factors are read from ``constraints/partition.sdc`` and each
+partition's SRAM cell from its mode SDC, and a named cell with no instance in
+the block fails the check. Then it prints the worst and total negative setup
+and hold slack. The paths are written to ``build/checks/flat/MODE_CORNER/paths.rpt``.
 The four sessions run side by side (about 3 GB and 4 minutes each).
 
 Two choices decide what the check measures, both made for release 1.1 on
