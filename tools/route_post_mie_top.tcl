@@ -13,11 +13,16 @@
 # that hold repair sees. On the first pass's reference the controller
 # port's request bits each took a second cell (494 endpoints to repair, 1,226
 # hold cells in run top-hold-24; 140 and 883 with the SDC read again).
+#
+# The setup margin is the layout's own too (MIE_ROUTED_SETUP_MARGIN), and
+# the hold pass keeps it.
 rename ::repair_routed_timing ::mie_repair_routed_timing
 proc ::repair_routed_timing {args} {
-  set index [lsearch -exact $args -hold_margin]
-  if {$index >= 0 && [info exists ::env(MIE_ROUTED_HOLD_MARGIN)]} {
-    lset args [expr {$index + 1}] $::env(MIE_ROUTED_HOLD_MARGIN)
+  foreach {option variable} {-hold_margin MIE_ROUTED_HOLD_MARGIN -setup_margin MIE_ROUTED_SETUP_MARGIN} {
+    set index [lsearch -exact $args $option]
+    if {$index >= 0 && [info exists ::env($variable)]} {
+      lset args [expr {$index + 1}] $::env($variable)
+    }
   }
   ::mie_repair_routed_timing {*}$args -skip_hold
 
