@@ -86,3 +86,9 @@ export POST_DETAIL_ROUTE_TCL  = $(MIE_ROOT)/tools/route_post_mie_top.tcl
 # and sign-off read 2.4 ps (run top-hold-24; see the Floorplan document,
 # Port registers and hold).
 export MIE_ROUTED_HOLD_MARGIN = 5
+# Setup slack that the routed repair keeps in hand, ps, against the goal of
+# +13.1 ps at sign-off. With 5 ps the repair ended at +5.6 ps and sign-off
+# read -0.3 ps from u_control.key[99] to u_slice0's key pin (run
+# top-port-1); with 20 ps it ended at +21.1 ps and sign-off read +18.7 ps,
+# with the same hold cells and power (run top-port-2).
+export MIE_ROUTED_SETUP_MARGIN = 20
