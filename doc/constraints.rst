@@ -363,7 +363,11 @@ Cells and nets get a derate of 5% early and late (``set_timing_derate`` 0.95 and
 1.05) at every level and corner. The SRAMs (``fakeram7_64x256`` in the slices,
 ``fakeram_256x128`` in the version partition) have a typical Liberty view only,
 so their cells get 10% each way. At the top the partitions are timed through
-their own slow, typical and fast views and take the 5% of other cells.
+their own slow, typical and fast views and take the 5% of other cells; the
+flat timing check gives the SRAM cells inside them the 10%. Nothing shows
+that 10% covers the SRAMs' access and hold times at 0.63 V and 100 C or at
+the fast corner, so every figure that rests on these models is an estimate
+(README, Targets and results).
 
 Setup is met at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner
 (FF), and sign-off times both modes at every corner.

@@ -21,7 +21,8 @@ Utilization is the standard-cell area plus the macro area over the core area,
 taken from the synthesized netlist before placement. Every plain flop is
 counted at the size of its scan twin, because the flow swaps all of them
 after the floorplan. To this we add room for hold buffers on the SRAM inputs.
-The fakeram inputs need about 50 ps of hold at every corner, which is about
+The fakeram inputs need about 50 ps of hold at every corner (an estimate, on
+the SRAMs' typical-only model; see Constraints, Derates), which is about
 five ``BUFx2`` cells (0.073 um\ :sup:`2` each) per input. The core is then
 sized for the target utilization.
 
@@ -438,7 +439,7 @@ lead before the flop's leaf, set per level in ``plan.tcl``, through a
 BUFx12f of its own. Hung straight on a branch net, the pin's 25 fF slowed
 every leaf below that net by about 70 ps at the slow corner, and port
 registers on those leaves broke the port skew limit. The fakeram
-inputs need about 50 ps of hold. In the version partition the pins came 50
+inputs need about 50 ps of hold (an estimate, as above). In the version partition the pins came 50
 to 90 ps after the registers on their leaves, so they take a lead of 50 ps,
 one buffer up the branch, which cut the hold buffers from 1,852 to 1,104.
 The slice takes the same lead. On its leaf the SRAM's pin loaded that leaf
@@ -679,6 +680,14 @@ the controller port's request a second cell that sign-off did not need
 4 ps at sign-off; in ``top-hold-27`` the repair ended at 5.2 ps and
 sign-off read 2.4 ps, so the two differ by up to 2.8 ps on the endpoints
 that decide it.
+
+Both passes keep 20 ps of setup in hand (``MIE_ROUTED_SETUP_MARGIN``), for
+the goal of +13.1 ps at sign-off. With the table port's new flip-flop the
+layout moved, and with 5 ps the repair ended at +5.6 ps while sign-off read
+-0.3 ps from ``u_control.key[99]`` to ``u_slice0``'s key pin, a path that
+the repair's quick extraction read about 6 ps short (``top-port-1``). With
+20 ps the repair ended at +21.1 ps and sign-off read +18.7 ps, with the same
+951 hold cells and the top's own power at 11.58 mW (``top-port-2``).
 
 Scan chain 6 starts in the register domain; its input counts from
 ``reg_clk``'s mean arrival in functional mode and from ``core_clk``'s in

@@ -50,7 +50,11 @@ models. The models are written from the routed top with its extracted
 parasitics, one corner per session so that each keeps its own
 clock-to-output times, and from an SDC without ``set_driving_cell`` so that
 the driver of the clock port is not counted into every arc. They therefore
-carry the block's clock insertion delay. The GDS, the netlists, the SPEF
+carry the block's clock insertion delay. The SRAMs inside the partitions
+have one typical Liberty view (0.7 V, 25 C), derated by 10% each way at
+every corner, so the SS and FF views, and every slack quoted here for a
+path through an SRAM, are estimates until the memories' own slow and fast
+models are used. The GDS, the netlists, the SPEF
 and the SDC are for the chip's merge, equivalence check and flat sign-off.
 
 Each SDC stands alone. ``flow/scripts/write_mode_sdc.tcl`` reads the
@@ -446,13 +450,40 @@ integration is in the top's Liberty views and its clock tree:
   views' clock tree path arcs for ``core_clk`` at FF span 120.9 to 309.6
   ps (133.1 to 325.4 ps in release 1.0.1).
 
+Release 1.2
+-----------
+
+Release 1.2 mends the table port stage and lays the top out again; the
+partitions and the block's pins are release 1.1's
+(``runs/release-1.2.rst``). What changes for integration:
+
+- Table port behaviour. A response on ``mc_tbl_rsp_valid`` counts only
+  while a request that has transferred is outstanding, at the earliest on
+  the edge after its transfer; any other response is ignored (interface,
+  Table port). Release 1.1 took a response on the edge that took the
+  walker's request into the port stage, or while that request waited for
+  ``mc_tbl_req_ready``, as the walker's answer.
+- Hold at the controller port's inputs. The largest value in the ``mc_``
+  hold tables of the Liberty views is 250.2 ps at FF and 459.9 ps at SS.
+  The sign-off's hold slack on these inputs is at least +2.7 ps at FF.
+- Insertion delay. ``core_clk`` reaches the top's registers 170.9 to 498.1
+  ps after its pin at SS (96.7 to 276.1 ps at FF), ``xbar_clk`` 281.0 to
+  306.0 ps and ``reg_clk`` 493.1 to 529.9 ps at SS, within the caps above.
+  The views' clock tree path arcs for ``core_clk`` at FF span 139.4 to
+  319.0 ps, the smallest of the minimum arcs to the largest of the maximum
+  ones.
+- The SS and FF views are estimates where a path passes through an SRAM
+  (see Views).
+
 Open items
 ----------
 
-At release 1.1 one item is open: the top's power aim of 130.0 mW. The
-sign-off bounds power at release 1.0.1's figure of each revision (131.50
-and 131.53 mW), and the aim is listed in ``signoff/pending`` under
-``top_power_aim`` (README, Release 1.1). Items that open later stand in
+At release 1.2 two items are open: the top's power aim of 130.0 mW, and
+the SRAMs' typical-only model, on which the figures of paths through the
+SRAMs and the block's SS and FF views rest. The sign-off bounds power at
+release 1.0.1's figure of each revision (131.50 and 131.53 mW), and the
+aim is listed in ``signoff/pending`` under ``top_power_aim`` (README,
+Release 1.2). Items that open later stand in
 ``signoff/pending`` and in the README, together with the runs that measured
 them. Check both before taking a set of views.
 

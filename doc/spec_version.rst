@@ -94,7 +94,8 @@ Edges are numbered as in Partition ports: the top launches a lookup at edge 1.
        SRAM address, the tags-valid and pseudo-LRU bits of the set are read.
    * - 3
      - stage 2 (compare)
-     - SRAM data arrive about 220 ps after the edge. The tags are compared,
+     - SRAM data arrive about 220 ps after the edge (an estimate, on the
+       SRAM's typical-only model). The tags are compared,
        the miss table is searched, and the victim is chosen. The miss table,
        the handles, the pseudo-LRU bits, the spill queue and the write buffer
        are updated at the end of the cycle.
