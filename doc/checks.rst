@@ -274,11 +274,11 @@ targets exist, so a missing ECO file fails in the check that reads it, and no
 check falls back on a file of the base revision. ``make signoff`` runs
 ``make checks-eco`` after ``make checks``.
 
-``make checks-eco`` ran on the build of release 1.1's run ``signoff-8``
-after the ECO top's whole run on it (run ``checks-8``), and every check
+``make checks-eco`` ran on the build of release 1.2's run ``signoff-9``
+after the ECO top's whole run on it (run ``checks-9``), and every check
 passed:
 
-.. list-table:: ``make checks-eco``, run ``checks-8``
+.. list-table:: ``make checks-eco``, run ``checks-9``
    :header-rows: 1
 
    * - Check
@@ -286,7 +286,7 @@ passed:
    * - Scan shift, ``mie_slice``
      - PASS, one chain of 6,481 flops, inverted
    * - Scan shift, ``mie_top``
-     - PASS, chains 5, 6 and 7 of 2,984, 255 and 578 flops
+     - PASS, chains 5, 6 and 7 of 2,985, 255 and 578 flops
    * - Reset from X
      - PASS, all nine control outputs known through 200 cycles
    * - SLVT share, ``mie_slice``
@@ -295,9 +295,9 @@ passed:
      - PASS, 207.2 to 285.4 ps at the slow corner and 114.6 to 154.2 ps at
        the fast corner (cap 400)
    * - Flat timing, func
-     - PASS, setup +14.9 ps at SS, hold +0.4 ps at FF
+     - PASS, setup +20.6 ps at SS, hold +2.7 ps at FF
    * - Flat timing, shift
-     - PASS, setup +863.8 ps at SS, hold +3.5 ps at FF
+     - PASS, setup +829.2 ps at SS, hold +9.2 ps at FF
 
 Release 1.0's run ``checks-eco-5`` had given the same figures but for flat
 timing (+21.8 ps and +13.0 ps, with the check of that time on release 1.0's
@@ -312,9 +312,10 @@ clock inverters too, and the chain passes in both revisions.
 Bad inputs
 ----------
 
-Each check was seen to fail on a bad input, on the same builds as the
-results below, and the ``eco_levels`` case on a trial build of the ECO
-revision. The inputs
+Each check was seen to fail on a bad input, on the builds of earlier
+releases' results and the ``eco_levels`` case on a trial build of the ECO
+revision; the three flat timing cases ran again on the build of
+``signoff-9`` (run ``cases-9``), where each failed with its line below. The inputs
 are made afresh by the generators in ``tests/cases/checks_NAME/``, and
 ``make test-checks`` passes only if every check fails on its input with the
 expected line.
@@ -367,6 +368,11 @@ expected line.
      - ``FAIL: flat func slow: core_clk reads a period of 1000000.000000 ps
        from .../effective_ps.sdc, where .../mie_top.func.sdc sets 1000 ps: the
        units were not read as the sign-off writes them``
+   * - ``flat_sram``
+     - The slice's mode SDC for ``func`` with its SRAM cell renamed to one
+       that the block does not hold
+     - ``FAIL: flat func slow: the SRAM cell fakeram7_64x256_absent that
+       .../mie_slice.func.sdc names has no instance in mie_top``
    * - ``eco_levels``
      - Build root whose ECO slice sign-off run has lost its netlist, for the
        ECO revision's flat timing
@@ -397,13 +403,16 @@ and is named by its place in the link folder.
 Results
 -------
 
-From ``make checks``, the last step of release 1.1's run ``signoff-8``
-(commit ``4e2ccf3``), on its final layouts and sign-off outputs (run
-``checks-8``). The partitions' figures equal those of release 1.0's closure
-run ``signoff-5``; the top is laid out again, and its figures there were
-7.9% SLVT, ``core_clk`` 148.3 to 467.1 ps, ``reg_clk`` 495.6 to 535.0 ps,
-``xbar_clk`` 272.2 to 296.3 ps, and flat +21.9 ps and +13.0 ps in func,
-+840.6 ps and +13.0 ps in shift, with the check of that time.
+From ``make checks``, the last step of release 1.2's run ``signoff-9``
+(commit ``17c09de``), on its final layouts and sign-off outputs (run
+``checks-9``). The partitions' figures equal those of release 1.0's closure
+run ``signoff-5``; the top is laid out again, and its figures in release
+1.1's ``checks-8`` were 5.6% SLVT, 2,984 flops in chain 5, ``core_clk``
+160.1 to 526.0 ps, ``reg_clk`` 483.4 to 522.6 ps, ``xbar_clk`` 285.8 to
+323.2 ps, and flat +14.9 ps and +0.4 ps in func, +863.8 ps and +3.5 ps in
+shift, without the SRAM derate. The flat figures are estimates (README,
+Targets and results); none of the worst ten paths of any group at SS in
+func runs through an SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -415,11 +424,11 @@ run ``signoff-5``; the top is laid out again, and its figures there were
    * - Scan shift
      - PASS, one chain of 6,456 flops
      - PASS, one chain of 4,607 flops
-     - PASS, chains of 2,984, 255 and 578 flops
+     - PASS, chains of 2,985, 255 and 578 flops
    * - SLVT share
      - PASS, 0.3%
      - PASS, 1.0%
-     - PASS, 5.6%
+     - PASS, 2.0%
    * - Utilization, synthesized
      - PASS, 54.4%
      - PASS, 51.7%
@@ -431,8 +440,8 @@ run ``signoff-5``; the top is laid out again, and its figures there were
    * - Clock insertion delay, slow corner
      - PASS, 207.1 to 285.9 ps (cap 400)
      - PASS, 225.6 to 296.3 ps (cap 400)
-     - ``core_clk`` PASS, 160.1 to 526.0 ps (cap 550); ``reg_clk`` PASS,
-       483.4 to 522.6 ps (cap 690); ``xbar_clk`` PASS, 285.8 to 323.2 ps
+     - ``core_clk`` PASS, 170.9 to 498.1 ps (cap 550); ``reg_clk`` PASS,
+       493.1 to 529.9 ps (cap 690); ``xbar_clk`` PASS, 281.0 to 306.0 ps
        (cap 400)
    * - Reset from X
      -
@@ -441,13 +450,13 @@ run ``signoff-5``; the top is laid out again, and its figures there were
    * - Flat timing, func
      -
      -
-     - PASS, setup +14.9 ps at SS, hold +0.4 ps at FF
+     - PASS, setup +20.6 ps at SS, hold +2.7 ps at FF
    * - Flat timing, shift
      -
      -
-     - PASS, setup +863.8 ps at SS, hold +3.5 ps at FF
+     - PASS, setup +829.2 ps at SS, hold +9.2 ps at FF
 
 The clock figures are nominal insertion delays on the extracted parasitics.
 At the fast corner they are 114.5 to 154.0 ps (slice), 128.2 to 167.9 ps
-(version), and 90.0 to 288.7 ps, 269.2 to 290.4 ps and 164.5 to 192.0 ps
+(version), and 96.7 to 276.1 ps, 268.0 to 286.7 ps and 160.6 to 182.6 ps
 for the top's three clocks.

@@ -143,7 +143,8 @@ Runs
        after the fill reads the top node, reads around two advances in every
        free miss-table entry, two misses back to back with one free miss-table
        or spill-queue entry, lookups and advances of the two sets of one SRAM
-       word, 24 rounds of sectors parked on a fill in every slice that resume
+       word, stray table responses with nothing outstanding through fills,
+       spills and refills (``stray_response``), 24 rounds of sectors parked on a fill in every slice that resume
        while hits keep coming, deals back to back into one slice while six
        sectors parked on a fill read their data (the burst sent at every second
        cycle from 0 to 46 after the fill reads the top node, four rounds at
@@ -564,10 +565,10 @@ Measured figures
      - 87 cycles
      - ``+test=directed``, Verilator and four-state simulator
    * - Time of all twelve runs
-     - 22.2 s
+     - 25.5 s
      - Verilator, as the sign-off's bench check measured it in the slice's
-       run of ``signoff-7`` while other sign-off runs shared the machine
-       (``rtl_simulation_s``; 29.1 s in release 1.0's run ``release-1``)
+       run of ``signoff-9`` while other sign-off runs shared the machine
+       (``rtl_simulation_s``; 22.2 s in release 1.0.1's run ``signoff-7``)
    * - Time of all twelve runs
      - 14.8 s
      - Four-state simulator, as reported by ``tb/run.sh``
@@ -582,13 +583,13 @@ Measured figures
      - ``+test=evict`` (``busy_after_spill``), table delay 12 cycles
    * - Mutants caught
      - see Mutants
-     - Sign-off mutant checks of ``signoff-7``
+     - Sign-off mutant checks of ``signoff-9``
    * - Line coverage
-     - 100 % (1,049 of 1,049; 1,054 of 1,054 on the ECO RTL)
-     - Sign-off coverage check of the tops, all twelve runs, ``signoff-7``
+     - 100 % (1,051 of 1,051; 1,056 of 1,056 on the ECO RTL)
+     - Sign-off coverage check of the tops, all twelve runs, ``signoff-9``
    * - Branch coverage
      - 100 % (563 of 563, also on the ECO RTL)
-     - Sign-off coverage check of the tops, all twelve runs, ``signoff-7``
+     - Sign-off coverage check of the tops, all twelve runs, ``signoff-9``
 
 The coverage check lists nothing as uncovered, and the sign-off configuration
 has no coverage exclusions. Two points in constant functions are not counted.
