@@ -841,7 +841,7 @@ change.
        (10 of 10 reads of uncached regions, 8 of 10 regions with an advance
        and a read, 1 of 10 with two advances and a read, 8 of 40 in the
        ``handles_full`` pattern). The interface document says only that
-       misses and advances of uncached regions may stall the intake. A
+       advances, misses, fills and spills may stall the intake. A
        figure for misses in flight would bind the handle pool, an internal
        size, and the stall point depends on the lookups in the pipeline, so
        a controller cannot plan on it, and no rule was added.
