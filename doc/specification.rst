@@ -109,12 +109,12 @@ The block measures about 145,000 placed cells, counted as sign-off counts
 them (every placed cell but taps, end caps and fillers). This is the planned
 size from here on. The estimate of about 117,000 that the plan started from
 left out repair buffers, the clock trees and the port buffers, which add
-21,843 cells to the 123,174 of synthesis. The table gives the counts of
-the final layouts of the base revision (``make census``) of release 1.1
-(run ``signoff-8``; its partitions are those of release 1.0.1 and 1.0, bit
-for bit, and its top is the layout of run ``top-hold-27``), with release
-1.0.1's top (``signoff-5``, the same layout as ``signoff-7``) beside it. Setup repair includes the
-buffers for slew and load, and port buffers are counted apart.
+21,541 cells to the 123,192 of synthesis. The table gives the counts of
+the final layouts of the base revision (``make census``) of release 1.2
+(run ``signoff-9``; its partitions are those of release 1.1, 1.0.1 and 1.0,
+bit for bit), with release 1.1's top (``signoff-8``) beside it. Setup
+repair includes the buffers for slew and load, and port buffers are counted
+apart.
 
 .. list-table::
    :header-rows: 1
@@ -123,50 +123,50 @@ buffers for slew and load, and port buffers are counted apart.
      - ``mie_slice`` (one copy)
      - ``mie_version``
      - ``mie_top``
-     - ``mie_top``, release 1.0.1
+     - ``mie_top``, release 1.1
      - Block
    * - Synthesized
      - 22,602
      - 22,996
+     - 9,788
      - 9,770
-     - 9,770
-     - 123,174
+     - 123,192
    * - Placed logic
      - 22,533
      - 21,935
+     - 9,264
      - 9,126
-     - 9,234
-     - 121,193
+     - 121,331
    * - Setup repair
      - 609
      - 2,363
+     - 4,986
      - 5,454
-     - 5,294
-     - 10,253
+     - 9,785
    * - Port buffers
      - 662
      - 691
+     - 1,551
      - 1,531
-     - 1,566
-     - 4,870
+     - 4,890
    * - Hold repair
      - 1,193
      - 1,050
+     - 951
      - 883
-     - 5,698
-     - 6,705
+     - 6,773
    * - Clock tree
      - 339
      - 227
+     - 234
      - 276
-     - 235
-     - 1,859
+     - 1,817
    * - Placed, as sign-off counts
      - 25,370
      - 26,266
+     - 16,987
      - 17,271
-     - 22,027
-     - 145,017
+     - 144,733
    * - Taps and end caps
      - 1,471
      - 2,900
@@ -182,19 +182,19 @@ buffers for slew and load, and port buffers are counted apart.
    * - Fillers
      - 32,297
      - 53,456
+     - 102,006
      - 101,747
-     - 99,342
-     - 284,391
+     - 284,650
 
 Placed logic is the synthesized netlist after the flow's resizing and
 buffer removal. Port buffers include each level's scan output buffer. The
 spare cells are counted among the placed cells, as sign-off counts them.
 The causes of the top's added cells, and the fix that took about 14,000 of
 them out, are recorded in ``runs/top-added-cells.rst``; the hold cells,
-port delay cells and repeater chains that release 1.1 takes out, in
+port delay cells and repeater chains that release 1.1 took out, in
 ``runs/top-hold.rst``. The top's hold repair counts one delay cell on the
 stem of each data input of the controller, table and register ports (686
-of its 883), and the block column counts the new top. At the top ``make
+of its 951), and the block column counts the new top. At the top ``make
 census`` bounds the hold repair cells at 1,200 and the placed cells at
 18,000.
 

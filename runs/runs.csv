@@ -114,7 +114,7 @@ top-hold-25,mie_top,route (census only),not recorded,not recorded,not recorded,n
 top-hold-26,mie_top,route (census only; the same DEF as top-hold-27),not recorded,not recorded,not recorded,not recorded,not run,not recorded
 top-hold-27,mie_top,sign-off (whole run; SIGNOFF FAIL: record on cell area; goals open on power),0.0149,0.000,0.0024,not recorded,0,2444
 top-hold-27,mie_top_eco,sign-off (whole run; SIGNOFF FAIL: record on cell area; goals open on power),0.0149,0.000,0.0024,not recorded,0,2444
-checks-top-hold-27,all,own checks of both revisions on the top-hold-27 build (flat timing FAIL at the ports: reference pins picked over every register; laypnr's timer on output budgets; the rest passed),-0.0062,-0.018,-0.0223,not recorded,not run,not recorded
+checks-top-hold-27,all,own checks of both revisions on the top-hold-27 build (flat timing FAIL at the ports: reference pins picked over every register; the router's timer on output budgets; the rest passed),-0.0062,-0.018,-0.0223,not recorded,not run,not recorded
 checks-top-hold-27b,all,flat timing of both revisions on the top-hold-27 build with release 1.1's check (passed),0.0149,0.000,0.0004,not recorded,not run,not recorded
 signoff-8,mie_slice,sign-off (whole run; SIGNOFF PASS),0.065,0.000,0.011,not recorded,0,4637
 signoff-8,mie_version,sign-off (whole run; SIGNOFF PASS),0.041,0.000,0.012,not recorded,0,3866
@@ -128,3 +128,18 @@ release-3,mie_slice_eco,release run on the signoff-8 build (SIGNOFF PASS),0.063,
 release-3,mie_top,release run on the signoff-8 build (SIGNOFF PASS),0.0149,0.000,0.0024,not recorded,0,2444
 release-3,mie_top_eco,release run on the signoff-8 build (SIGNOFF PASS),0.0149,0.000,0.0024,not recorded,0,2444
 handoff-3,all,make handoff of both revisions on the signoff-8 build (every SDC stands alone),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+tb-stray-1,mie_top,RTL simulation of the directed run on release 1.1's RTL with the new bench (Verilator and four-state simulator: FAIL in case stray_response),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+tb-stray-2,mie_top,RTL simulation of the directed run with the table port mended (Verilator and four-state simulator: passed),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+top-port-0,mie_top,route (release 1.1's top rebuilt from cad5a00 for comparison; its picture equals release 1.1's),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+top-port-1,mie_top,sign-off --only slack electrical power placement clocks goals (setup FAIL on a key path into u_slice0),-0.000264,-0.000264,0.0028,not recorded,not run,2435
+top-port-2,mie_top,sign-off --only slack electrical power goals (slack and electrical passed; the same layout as signoff-9),0.0187,0.000,0.0027,not recorded,not run,2436
+top-port-3,mie_top,route (census only; not judged),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+flat-probe-1,all,flat timing with the SRAM derate on top-port-1 with the partitions' flow parasitics (passed),0.0032,0.000,0.0028,not recorded,not run,not recorded
+signoff-9,mie_slice,sign-off (whole run; SIGNOFF PASS),0.065,0.000,0.011,not recorded,0,4637
+signoff-9,mie_version,sign-off (whole run; SIGNOFF PASS),0.041,0.000,0.012,not recorded,0,3866
+signoff-9,mie_slice_eco,sign-off (whole run; SIGNOFF PASS),0.063,0.000,0.011,not recorded,0,4658
+signoff-9,mie_top,sign-off (whole run; SIGNOFF PASS),0.0187,0.000,0.0027,not recorded,0,2436
+signoff-9,mie_top_eco,sign-off (whole run; SIGNOFF PASS),0.0187,0.000,0.0027,not recorded,0,2436
+checks-9,all,own checks of both revisions on the signoff-9 build (all passed; flat timing with the SRAM derate),0.0206,0.000,0.0027,not recorded,not run,not recorded
+cases-9,all,the flat timing check's three bad inputs on the signoff-9 build (each failed as it must),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+handoff-4,all,make handoff of both revisions on the signoff-9 build (every SDC stands alone),not recorded,not recorded,not recorded,not recorded,not run,not recorded

@@ -33,35 +33,35 @@ mie_slice-eco,wire_length_um,246504
 mie_top,bench_hit_latency_cycles,33
 mie_top,bench_sectors_per_kcycle,1000
 mie_top,bench_workload_end_ns,29645
-mie_top,cell_area_um2,2444.48
+mie_top,cell_area_um2,2435.9
 mie_top,core_area_um2,101549
 mie_top,die_area_um2,103030
-mie_top,excepted_endpoints,3834
+mie_top,excepted_endpoints,3835
 mie_top,exceptions,9
-mie_top,hold_slack_ns,0.002371
+mie_top,hold_slack_ns,0.00271
 mie_top,max_delays_ns,1
 mie_top,period_ns,1
-mie_top,power_mw,130.845
-mie_top,setup_slack_ns,0.014893
-mie_top,synth_cells,9770
-mie_top,timed_endpoints,18478
-mie_top,wire_length_um,624506
+mie_top,power_mw,130.592
+mie_top,setup_slack_ns,0.018659
+mie_top,synth_cells,9788
+mie_top,timed_endpoints,18481
+mie_top,wire_length_um,622560
 mie_top-eco,bench_hit_latency_cycles,33
 mie_top-eco,bench_sectors_per_kcycle,1000
 mie_top-eco,bench_workload_end_ns,29645
-mie_top-eco,cell_area_um2,2444.48
+mie_top-eco,cell_area_um2,2435.9
 mie_top-eco,core_area_um2,101549
 mie_top-eco,die_area_um2,103030
-mie_top-eco,excepted_endpoints,3834
+mie_top-eco,excepted_endpoints,3835
 mie_top-eco,exceptions,9
-mie_top-eco,hold_slack_ns,0.002371
+mie_top-eco,hold_slack_ns,0.00271
 mie_top-eco,max_delays_ns,1
 mie_top-eco,period_ns,1
-mie_top-eco,power_mw,130.871
-mie_top-eco,setup_slack_ns,0.014893
-mie_top-eco,synth_cells,9770
-mie_top-eco,timed_endpoints,18478
-mie_top-eco,wire_length_um,624506
+mie_top-eco,power_mw,130.617
+mie_top-eco,setup_slack_ns,0.01869
+mie_top-eco,synth_cells,9788
+mie_top-eco,timed_endpoints,18481
+mie_top-eco,wire_length_um,622560
 mie_version,bench_hit_latency_cycles,33
 mie_version,bench_sectors_per_kcycle,1000
 mie_version,bench_workload_end_ns,29645
