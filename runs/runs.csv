@@ -143,3 +143,8 @@ signoff-9,mie_top_eco,sign-off (whole run; SIGNOFF PASS),0.0187,0.000,0.0027,not
 checks-9,all,own checks of both revisions on the signoff-9 build (all passed; flat timing with the SRAM derate),0.0206,0.000,0.0027,not recorded,not run,not recorded
 cases-9,all,the flat timing check's three bad inputs on the signoff-9 build (each failed as it must),not recorded,not recorded,not recorded,not recorded,not run,not recorded
 handoff-4,all,make handoff of both revisions on the signoff-9 build (every SDC stands alone),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+release-4,mie_slice,release run on the signoff-9 build (SIGNOFF PASS),0.065,0.000,0.011,not recorded,0,4637
+release-4,mie_version,release run on the signoff-9 build (SIGNOFF PASS),0.041,0.000,0.012,not recorded,0,3866
+release-4,mie_slice_eco,release run on the signoff-9 build (SIGNOFF PASS),0.063,0.000,0.011,not recorded,0,4658
+release-4,mie_top,release run on the signoff-9 build (SIGNOFF PASS),0.0187,0.000,0.0027,not recorded,0,2436
+release-4,mie_top_eco,release run on the signoff-9 build (SIGNOFF PASS),0.0187,0.000,0.0027,not recorded,0,2436
