@@ -433,7 +433,8 @@ Release 1.1
 
 Release 1.1 lays the top out again; the partitions and the block's pins
 are release 1.0.1's (``runs/release-1.1.rst``). What changes for
-integration is in the top's Liberty views and its clock tree:
+integration is in the top's Liberty views and its clock tree (the SS and FF
+views are estimates where a path passes through an SRAM; see Views):
 
 - Hold at the controller port's inputs. The top has 404 hold cells on the
   ``mc_`` port where release 1.0.1 had 1,879, so the inputs' hold times in
