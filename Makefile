@@ -38,7 +38,7 @@ help:
 	@echo "  make test-place-faults    the placement checks on an unconnected supply, a bad macro and a miswired scan enable"
 	@echo "ECO revision: make eco-LEVEL, views-eco-LEVEL and mode_sdc-eco-LEVEL for mie_slice and mie_top, make handoff-eco"
 	@echo "Synthesis and equivalence: make synth-LEVEL, make eqcheck-LEVEL"
-	@echo "Testbench: make bench (Verilator and four-state), make model-test, make vectors"
+	@echo "Testbench: make bench (Verilator and four-state), make bench-own (project cases, tb/own), make test-bench-own-fault, make model-test, make vectors"
 	@echo "Protocol models: make model (outside CI)"
 	@echo "Own checks (scan shift, reset from X, SLVT, utilization, channels, clocks, flat timing): make checks"
 	@echo "The same checks on the ECO revision's levels, where the ECO changes them: make checks-eco"

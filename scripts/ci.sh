@@ -44,6 +44,7 @@ step model-self-test python3 model/mie_model.py
 step signoff-mie_top signoff_only mie_top lock,design,bench,coverage,mutants
 step signoff-mie_slice signoff_only mie_slice lock,design,bench
 step signoff-mie_version signoff_only mie_version lock,design,bench
+step bench-own make bench-own BENCH_OWN_MODE=four-state
 step synth-mie_slice make synth-mie_slice
 step flow-mie_slice make flow-ci
 step eqcheck-mie_slice make eqcheck-mie_slice
