@@ -210,6 +210,47 @@ Runs
 The four-state simulator starts the ``+verilator+rand+reset+2`` run from a random
 state of ``mie_top`` instead, using the option in ``tools/``.
 
+Project cases
+~~~~~~~~~~~~~
+
+The testbench files are held equal to a locked copy, so cases that the
+project adds stand beside them in ``tb/own``: ``tb/own/mie_tb.patch`` adds
+``tb/own/mie_tb_own_tests.svh`` and its test names to a copy of the bench,
+and ``make bench-own`` runs the entries of ``tb/own/runs.txt`` on that copy
+in both simulators, judged like ``make bench``. CI runs them in the
+four-state simulator. These runs are not among the sign-off's twelve, so the sign-off's bench,
+coverage and mutant figures do not include them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Covers
+   * - ``+test=busy_after_error``
+     - R7 with several miss-table entries in use (``busy_after_error``). At a
+       table delay of 20 cycles, a read whose leaf was changed, then reads of
+       four regions in other sets, which wait in the entries above it for
+       their fills. Each must get FAIL. With every request answered,
+       ``STATUS.BUSY`` must read 0 within 50 reads 20 cycles apart (interface
+       document, Registers: BUSY covers requests in flight and table work
+       left, and the walker stops at the error) with ``INTEGRITY`` set, the
+       table port must then stay idle for 100 cycles, the counters must agree,
+       and a core reset clears ``STATUS``.
+
+Bad input: ``make test-bench-own-fault`` runs the case on a copy of the RTL
+with ``tests/cases/bench_busy_after_error/first_entry.patch``, where the miss
+table's scan takes the lowest free entry as the first entry in use (the
+``if (entry_valid[i])`` of ``first_entry`` inverted in ``mie_version``). It
+passes only if the run fails with the case's ``STATUS.BUSY`` message. The
+bench's twelve runs pass on that RTL in Verilator (run ``tb-first-entry-0``):
+after the error the version partition steps a free entry again and again,
+and the entries that hold misses stay in use. Their requests are still
+answered FAIL, since the slices fail parked sectors at the integrity error
+themselves, so only ``STATUS.BUSY`` shows the fault, and the twelve runs do
+not check that bit after an error. Run ``bench-own-fault-1``: the case fails
+in both simulators, ``STATUS`` reading 0x0000000f after 50 reads; run
+``bench-own-1``: it passes in both, ``BUSY`` reading 0 at the first read.
+
 ECO revision
 ~~~~~~~~~~~~
 
