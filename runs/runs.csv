@@ -148,3 +148,7 @@ release-4,mie_version,release run on the signoff-9 build (SIGNOFF PASS),0.041,0.
 release-4,mie_slice_eco,release run on the signoff-9 build (SIGNOFF PASS),0.063,0.000,0.011,not recorded,0,4658
 release-4,mie_top,release run on the signoff-9 build (SIGNOFF PASS),0.0187,0.000,0.0027,not recorded,0,2436
 release-4,mie_top_eco,release run on the signoff-9 build (SIGNOFF PASS),0.0187,0.000,0.0027,not recorded,0,2436
+tb-first-entry-0,mie_top,RTL simulation of the bench's twelve runs in Verilator with the miss table's first-entry scan inverted in mie_version (all twelve passed),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+tb-first-entry-probe,mie_top,RTL simulation of tamper_fill with STATUS read after the error (STATUS 0x7 on the RTL and 0xF with the first-entry scan inverted; a probe outside the repository),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+bench-own-1,mie_top,RTL simulation of the project case busy_after_error (Verilator and four-state simulator: passed; BUSY read 0 at the first read),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+bench-own-fault-1,mie_top,RTL simulation of busy_after_error with the first-entry scan inverted (Verilator and four-state simulator: FAIL; STATUS 0x0000000f after 50 reads),not recorded,not recorded,not recorded,not recorded,not run,not recorded
